@@ -7,10 +7,10 @@ JOBS ?= 4
 check-function: check-function-part check-function-top
 
 check-function-part:
-	signoff run signoff/rake_part.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/rake_part.function
+	signoff run signoff/rake_part.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/rake_part.function
 
 check-function-top:
-	signoff run signoff/rake_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/rake_top.function
+	signoff run signoff/rake_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/rake_top.function
 
 # CONSTRAINTS BEFORE ROUTING
 check-early: part-place top-synth

@@ -26,7 +26,7 @@ Top ports
    ``tpc_valid``        out   1      N     one cycle a word, one word per enabled user a slot
    ``tpc_user``         out   4      N     user number
    ``tpc_bit``          out   1      N     1 means power up
-   ``tfci_valid``       out   1      N     one cycle a word, one word per enabled user a frame
+   ``tfci_valid``       out   1      N     one cycle a word, one word per frame that is read out on ``sym_``
    ``tfci_user``        out   4      N     user number
    ``tfci_data``        out   10     N     decoded TFCI, bit n is a_n
    ``pclk``             in    1      S     APB clock, 50 MHz
@@ -78,7 +78,8 @@ middle of its east edge. Users on these ports are local (0 to 3).
    ``tfs_user``         out   2      local user
    ``tfs_index``        out   5      position in the frame, 0 to 29
    ``tfs_data``         out   6      signed soft value
-   ``rel_valid``        in    1      release the user's oldest unreleased frame
+   ``tfs_drop``         out   1      the user's writer is not writing a frame, so it will not be read out
+   ``rel_valid``        in    1      release for the user's oldest announced frame
    ``rel_user``         in    2      local user
    ``cfg_req``          in    1      one-cycle register request
    ``cfg_write``        in    1      1 for a write
@@ -126,7 +127,7 @@ writes are ignored, both with OKAY.
    0x004      SCRATCH        RW   0         [31:0] free
    0x008      INFO           RO   see text  [3:0] PATHS_PER_USER, [12:8] fingers per partition
    0x040+4u   SIR_TARGET[u]  RW   0         [15:0] target of S / I, 8 fraction bits
-   0x080+4u   TFCI_LAST[u]   RO   0         [9:0] last decoded word, [16] a word has been decoded
+   0x080+4u   TFCI_LAST[u]   RO   0         [9:0] last word sent on ``tfci_``, [16] a word has been sent
    ========== ============== ==== ========= =============================================
 
 .. table:: Partition registers (word addresses; byte offset is 4 times)

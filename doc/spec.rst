@@ -199,8 +199,10 @@ TFCI
 
 The top stores the 30 soft values of each user's frame. Once value 29 has
 arrived, the frame joins the decode queue (users that arrive together in
-user order). The decoder tries the 16 hypotheses of the four mask bits
-``a6`` to ``a9``. For each it removes the mask from the soft values, places
+user order). A frame whose value 29 comes with ``tfs_drop`` set is decoded
+but gives no word and no release (see `TFCI words and dropped frames`_).
+The decoder tries the 16 hypotheses of the four mask bits ``a6`` to
+``a9``. For each it removes the mask from the soft values, places
 value ``i`` at Walsh position ``pos(i)`` (``i + 1`` for ``i`` below 15,
 ``i + 2`` for 15 to 29, zero at positions 0 and 16, which carry the
 punctured bits ``b30`` and ``b31``) and takes the 32-point fast Hadamard
@@ -247,9 +249,14 @@ back to the dropped frame's first region, so the next frame reuses the
 regions just freed. A write has priority over a readout read in the same
 cycle.
 
-``rel_`` releases the oldest frame of the user that has started and not yet
-been released. A frame is ready when it is released and its word 959 has
-been written, so an early release is held. The readout serves ready frames
+A frame is open from its start until the readout takes it or the writer
+discards it, and a user can have four open frames. A frame that starts
+while four are open is refused. Nothing of it is written, ``OVERRUN`` is
+set and it is never read out.
+
+A frame is ready when a release is available for it (see `TFCI words and
+dropped frames`_) and its word 959 has been written, so an early release is
+held. The readout serves ready frames
 one at a time, in the order in which they became ready (users ready in the
 same cycle in user order). It reads the 960 words in order and sends two
 beats a word, values 0 to 4 then 5 to 9, each value ``i`` of a beat in
@@ -261,6 +268,49 @@ time, and drives ``sym_tid`` with the user number. ``sym_tready`` (and
 its port. A registered ready could not give one beat a cycle under the
 AXI4-Stream rule, so it drives only the output register's enables and a
 one-beat skid buffer.
+
+TFCI words and dropped frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each user's TFCI words on ``tfci_`` and its soft-symbol frames on ``sym_``
+pair one to one and in order. A frame that will not be read out, because it
+was dropped or refused, gets neither a TFCI word nor a ``rel_``, and its
+word is not stored in ``TFCI_LAST``.
+
+The partition sends ``tfs_drop`` with every TFCI soft value. It is 1 when
+the user's writer is not writing a frame at that value, that is when the
+frame was refused at its start or has been dropped. The top keeps the flag
+that comes with value 29. When it is set, the frame is decoded as usual, but
+no word, no release and no ``TFCI_LAST`` update follow.
+
+The flag of value 29 is final because overruns are decided only at a
+region entry. The last entry of a frame is word 0 of slot 14, which the
+writer checks when SF4 symbol 9 (slot chip 39) arrives. Value 29 is DPCCH
+symbol 7 of slot 14 and ends at slot chip 2,047. Both values leave the
+combiner in its user scan after the round of their last chip, so value 29
+leaves 2,008 rounds (52,208 cycles) after the last check, while the writer
+acts on the check within two cycles (its input register and its state
+update).
+
+The writer marks a frame as announced when value 29 of its user passes
+while the frame is being written. This is exactly the condition under which
+the top sends a TFCI word and a release, so releases arrive only for
+announced frames and in their order. The writer counts them as credits (at
+most four), and its oldest open frame leaves as follows:
+
+* dropped and not announced: discarded at once, without a release,
+* dropped after it was announced: discarded when a credit is available, and
+  the credit is used,
+* written in full: ready when a credit is available, and the readout's take
+  uses the credit.
+
+A frame can still be cut short after value 29 if the user's next frame
+starts while it is being written. Only a change of ``offset_u`` of a
+running user can cause this. Such a frame has had its TFCI word, and its
+release discards it, so the releases stay in step, but the channel decoder
+sees a TFCI word without a frame. ``U_OFFSET`` writes are refused while the
+user has ENABLE or ACTIVE set (see :doc:`interface`), so software can
+change the offset only for a stopped user, and the case does not arise.
 
 Longest stall
 ~~~~~~~~~~~~~
@@ -316,14 +366,14 @@ Main sizes and margins
   frame and one slot.
 * TPC latency budget (13 cycles):
 
-  ============================================================ ======
-  stage                                                        cycles
-  ============================================================ ======
-  partition: energy and estimate terms, user sums, sir_ port   5
-  transport register in the west or east band                  1
-  top: input register, target multiply (2), compare, tpc_ port 5
-  margin                                                       2
-  ============================================================ ======
+  ================================================================ ======
+  stage                                                            cycles
+  ================================================================ ======
+  partition: energy and estimate terms, user sums, ``sir_`` port   5
+  transport register in the west or east band                      1
+  top: input register, target multiply (2), compare, ``tpc_`` port 5
+  margin                                                           2
+  ================================================================ ======
 
 Resets
 ------
@@ -345,7 +395,11 @@ synchroniser (two ``clk`` cycles) and a synchroniser into ``pclk`` (two
 ``pclk`` cycles). For the APB port the core's reset therefore ends up to
 2 ``clk`` and 3 ``pclk`` cycles (80 ns) after ``rst_n`` rises. An access
 that starts before then completes with ``pslverr`` and no effect, and the
-first access after it is served normally.
+first access after it is served normally. An access that the core had
+already answered when ``rst_n`` fell completes with that answer. Its data
+and error bit are held in registers without reset, which load only while
+the core side works on an access, so the reset cannot change them while the
+APB side takes them.
 
 ``presetn`` clears the APB side only. It is also synchronised into
 ``clk``, where it clears the core side of the request and acknowledge

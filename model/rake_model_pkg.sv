@@ -11,6 +11,7 @@ package rake_model_pkg;
 
   typedef struct {
     int       user;
+    int       frame_no;
     bit [9:0] word;
     longint   odd_sample;
   } tfci_t;
@@ -30,12 +31,21 @@ package rake_model_pkg;
     longint odd_sample;
   } sir_t;
 
+  // A writer check that came too near a region release to be predicted
+  typedef struct {
+    int     user;
+    int     frame_no;
+    int     slot;
+    longint odd_sample;
+  } region_check_t;
+
   class rake_model;
 
     typedef rake_model_pkg::tpc_t tpc_t;
     typedef rake_model_pkg::tfci_t tfci_t;
     typedef rake_model_pkg::frame_t frame_t;
     typedef rake_model_pkg::sir_t sir_t;
+    typedef rake_model_pkg::region_check_t region_check_t;
 
     // SIZES
     localparam int PARTS = 4;
@@ -61,6 +71,15 @@ package rake_model_pkg;
     localparam int TFCI_VALUES = 2 * SLOTS;
     localparam int SIR_MAX = (1 << 24) - 1;
 
+    // SYMBOL BUFFER
+    localparam int REGIONS = 16;
+    localparam int BEATS_PER_SLOT = 128;
+    localparam int BEATS_PER_FRAME = SLOTS * BEATS_PER_SLOT;
+    localparam int CHECK_CHIP = 39;                 // word 0 of a slot is written after SF4 symbol 9
+    localparam int CHECK_GUARD = 64;                // beats still to go for a held region
+    localparam int FREED_GUARD = 10;                // samples (5 chips) since a region was freed
+    localparam longint LONG_AGO = -(longint'(1) << 40);
+
     // SCRAMBLING CODE TAPS
     localparam bit [24:0] X_TAPS = 25'h0040090;   // 4, 7, 18
     localparam bit [24:0] Y_TAPS = 25'h0020050;   // 4, 6, 17
@@ -81,6 +100,8 @@ package rake_model_pkg;
     tfci_t  tfci_q[$];
     frame_t frames[USERS][$];
     sir_t   sir_q[$];
+    tfci_t  dropped_q[$];                 // TFCI words that dropped frames must not send
+    region_check_t unsure_q[$];
 
     // TOP REGISTERS
     bit [31:0] scratch;
@@ -102,6 +123,17 @@ package rake_model_pkg;
     frame_t    current_frame[USERS];
     int        frame_count[USERS];
     int        tfci_values[USERS][TFCI_VALUES];
+
+    // SYMBOL BUFFER STATE
+    int        region_frame[USERS][REGIONS];     // frame that holds the region, -1 when free
+    longint    region_freed[USERS][REGIONS];     // sample_count when the readout freed it
+    int        first_region[USERS];              // of the frame being written
+    int        next_region[USERS];               // first region of the next frame
+    bit        writing[USERS];                   // a frame is being written and has not been dropped
+    bit        overrun[USERS];
+    int        read_frame[USERS][$];             // kept frames not yet read out, oldest first
+    int        read_first[USERS][$];
+    int        read_beats[USERS];                // beats taken of the oldest
 
     // FINGERS, INDEX PARTITION * FINGERS + FINGER
     bit        config_enable[ALL_FINGERS];
@@ -149,6 +181,8 @@ package rake_model_pkg;
       tpc_q.delete();
       tfci_q.delete();
       sir_q.delete();
+      dropped_q.delete();
+      unsure_q.delete();
       foreach (frames[u])
         frames[u].delete();
 
@@ -167,6 +201,17 @@ package rake_model_pkg;
         frame_count[u] = 0;
         for (int i = 0; i < TFCI_VALUES; i++)
           tfci_values[u][i] = 0;
+        for (int r = 0; r < REGIONS; r++) begin
+          region_frame[u][r] = -1;
+          region_freed[u][r] = LONG_AGO;
+        end
+        first_region[u] = 0;
+        next_region[u] = 0;
+        writing[u] = 0;
+        overrun[u] = 0;
+        read_frame[u].delete();
+        read_first[u].delete();
+        read_beats[u] = 0;
       end
       foreach (pilot_bits[p, s])
         pilot_bits[p][s] = 0;
@@ -232,8 +277,10 @@ package rake_model_pkg;
       // FRAME BOUNDARIES
       for (int u = 0; u < USERS; u++) begin
         user_chip[u] = wrap(reference_chip - LAG - frame_offset[u], CHIPS_PER_FRAME);
-        if (user_chip[u] == 0)
+        if (user_chip[u] == 0) begin
           user_active[u] = user_enable[u];
+          start_frame(u);
+        end
       end
 
       // FINGER RULES
@@ -489,23 +536,116 @@ package rake_model_pkg;
         index = 2 * slot + k - 6;
         tfci_values[user][index] = saturate(combined >>> tfci_shift[user], 6);
 
+        // A dropped frame sends no word and leaves TFCI_LAST alone.
         if (index == TFCI_VALUES - 1) begin
           tfci.user = user;
+          tfci.frame_no = current_frame[user].frame_no;
           tfci.word = decode_tfci(user);
           tfci.odd_sample = odd_sample;
-          tfci_q.push_back(tfci);
-          tfci_last[user] = tfci.word;
-          tfci_decoded[user] = 1;
+          if (writing[user]) begin
+            tfci_q.push_back(tfci);
+            tfci_last[user] = tfci.word;
+            tfci_decoded[user] = 1;
+          end
+          else begin
+            dropped_q.push_back(tfci);
+          end
         end
       end
 
-      // frame end
-      if (chip == CHIPS_PER_FRAME - 1) begin
-        current_frame[user].user = user;
-        current_frame[user].frame_no = frame_count[user];
+      // writer check and frame end
+      if (slot_chip == CHECK_CHIP && writing[user])
+        check_region(user, slot, odd_sample);
+      if (chip == CHIPS_PER_FRAME - 1 && writing[user]) begin
         frames[user].push_back(current_frame[user]);
-        frame_count[user]++;
+        read_frame[user].push_back(current_frame[user].frame_no);
+        read_first[user].push_back(first_region[user]);
       end
+    endfunction
+
+    // SYMBOL BUFFER REGIONS
+    // The writer takes region first_region + s for slot s of a frame. The readout frees a region once it
+    // has read its last word, which the model counts by the beats taken at the output. The model checks in
+    // the round of slot chip 39 and the design some cycles later, with a few beats more read than taken, so
+    // a held region with at most CHECK_GUARD beats to go is reported as unsure rather than predicted. So is
+    // a region freed in the last FREED_GUARD samples, in case the design checks earlier in the slot.
+    function void start_frame(int user);
+      writing[user] = user_active[user];
+      if (!user_active[user])
+        return;
+      current_frame[user].user = user;
+      current_frame[user].frame_no = frame_count[user];
+      frame_count[user]++;
+      first_region[user] = next_region[user];
+    endfunction
+
+    function void check_region(int user, int slot, longint odd_sample);
+      int region;
+      int holder;
+      int place;
+      bit unsure;
+      region_check_t check;
+
+      region = (first_region[user] + slot) % REGIONS;
+      holder = region_frame[user][region];
+      unsure = 0;
+      if (holder < 0) begin
+        unsure = sample_count - region_freed[user][region] < FREED_GUARD;
+      end
+      else if (read_frame[user].size() > 0 && read_frame[user][0] == holder) begin
+        place = (region - read_first[user][0] + REGIONS) % REGIONS;
+        unsure = BEATS_PER_SLOT * (place + 1) - read_beats[user] <= CHECK_GUARD;
+      end
+      if (unsure) begin
+        check.user = user;
+        check.frame_no = current_frame[user].frame_no;
+        check.slot = slot;
+        check.odd_sample = odd_sample;
+        unsure_q.push_back(check);
+      end
+
+      if (holder < 0) begin
+        region_frame[user][region] = current_frame[user].frame_no;
+        next_region[user] = (region + 1) % REGIONS;
+        return;
+      end
+
+      // Drop the frame, give back its regions and start the next frame on the first of them.
+      for (int s = 0; s < slot; s++) begin
+        region_frame[user][(first_region[user] + s) % REGIONS] = -1;
+        region_freed[user][(first_region[user] + s) % REGIONS] = LONG_AGO;
+      end
+      next_region[user] = first_region[user];
+      writing[user] = 0;
+      overrun[user] = 1;
+    endfunction
+
+    // One beat of the user's oldest kept frame was taken at the output.
+    function void take_beat(int user);
+      int region;
+      if (read_frame[user].size() == 0)
+        return;
+      read_beats[user]++;
+      if (read_beats[user] % BEATS_PER_SLOT == 0) begin
+        region = (read_first[user][0] + read_beats[user] / BEATS_PER_SLOT - 1) % REGIONS;
+        region_frame[user][region] = -1;
+        region_freed[user][region] = sample_count;
+      end
+      if (read_beats[user] == BEATS_PER_FRAME) begin
+        void'(read_frame[user].pop_front());
+        void'(read_first[user].pop_front());
+        read_beats[user] = 0;
+      end
+    endfunction
+
+    // The frame is still being written, or is kept and not yet read out.
+    function bit frame_pending(int user, int frame_no);
+      if (writing[user] && current_frame[user].frame_no == frame_no)
+        return 1;
+      foreach (read_frame[user][i])
+        if (read_frame[user][i] == frame_no)
+          return 1;
+      return 0;
     endfunction
 
     // TFCI DECODER
@@ -618,7 +758,10 @@ package rake_model_pkg;
               return 1;
             code_number[user] = data[23:0];
           end
-          default: ;
+          default: begin
+            if (data[0])
+              overrun[user] = 0;
+          end
         endcase
         return 0;
       end
@@ -662,7 +805,8 @@ package rake_model_pkg;
       return 0;
     endfunction
 
-    // OVERRUN depends on the readout timing and reads as 0 here. The testbench masks it.
+    // The model sets OVERRUN at its own writer check, some cycles ahead of the design, so the testbench
+    // masks the bit in register reads and compares overrun directly where no check is near.
     function bit [31:0] part_read(int part, int word);
       int user;
       int finger;
@@ -674,7 +818,7 @@ package rake_model_pkg;
           0: return {11'b0, tfci_shift[user], 3'b0, data_shift[user], 7'b0, user_enable[user]};
           1: return 32'(frame_offset[user]);
           2: return {8'b0, code_number[user]};
-          default: return {30'b0, user_active[user], 1'b0};
+          default: return {30'b0, user_active[user], overrun[user]};
         endcase
       end
 

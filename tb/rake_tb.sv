@@ -198,6 +198,7 @@ module rake_tb;
 
   typedef struct {
     bit [9:0] word;
+    int       frame_no;
     longint   odd_sample;
     longint   appear_edge;
     longint   due_edge;
@@ -213,6 +214,13 @@ module rake_tb;
   longint        frame_now_appear [USERS];
   longint        tfci_seen_edge [USERS];
   int            frames_done [USERS];
+
+  // A TFCI word waits here for the first beat of its frame, and the model names the last dropped frame.
+  int            tfci_waiting [USERS];
+  int            tfci_waiting_frame [USERS];
+  bit [9:0]      dropped_word [USERS];
+  int            dropped_frame [USERS];
+  longint        dropped_edge [USERS];
 
   int     tpc_words = 0;
   int     tpc_uncontended = 0;
@@ -261,11 +269,27 @@ module rake_tb;
       tfci_expect_t expected_word;
       word = model.tfci_q.pop_front();
       expected_word.word = word.word;
+      expected_word.frame_no = word.frame_no;
       expected_word.odd_sample = word.odd_sample;
       expected_word.appear_edge = edge_count;
       expected_word.due_edge = edge_count + TFCI_BUDGET + 1;
       tfci_expect[word.user].push_back(expected_word);
       due_at(expected_word.due_edge);
+    end
+
+    while (model.dropped_q.size() > 0) begin
+      tfci_t word;
+      word = model.dropped_q.pop_front();
+      dropped_word[word.user] = word.word;
+      dropped_frame[word.user] = word.frame_no;
+      dropped_edge[word.user] = edge_count;
+    end
+
+    while (model.unsure_q.size() > 0) begin
+      region_check_t check;
+      check = model.unsure_q.pop_front();
+      fail($sformatf("writer check of user %0d, frame %0d, slot %0d came too near a region release to predict a drop",
+                     check.user, check.frame_no, check.slot));
     end
 
     for (int u = 0; u < USERS; u++) begin
@@ -296,6 +320,8 @@ module rake_tb;
       frame_appear[u].delete();
       beat_now[u] = -1;
       tfci_seen_edge[u] = -1;
+      tfci_waiting[u] = 0;
+      dropped_edge[u] = -1;
     end
     tpc_sent.delete();
     model.core_reset();
@@ -346,16 +372,42 @@ module rake_tb;
       void'(tpc_sent.pop_front());
   endfunction
 
+  // PAIRING
+  function automatic void pair_tfci(int user, int frame_no);
+    if (tfci_waiting[user] > 0)
+      fail($sformatf("TFCI word of user %0d for frame %0d came while the word for frame %0d still waits for its frame",
+                     user, frame_no, tfci_waiting_frame[user]));
+    tfci_waiting[user]++;
+    tfci_waiting_frame[user] = frame_no;
+  endfunction
+
+  function automatic void pair_frame(int user, int frame_no);
+    if (tfci_waiting[user] == 0)
+      fail($sformatf("frame %0d of user %0d started on sym_ without a TFCI word", frame_no, user));
+    else if (tfci_waiting[user] > 1 || tfci_waiting_frame[user] != frame_no)
+      fail($sformatf("frame %0d of user %0d follows %0d TFCI words, the last for frame %0d", frame_no, user,
+                     tfci_waiting[user], tfci_waiting_frame[user]));
+    tfci_waiting[user] = 0;
+  endfunction
+
+  // A word that comes with none expected belongs to a dropped frame if that frame's last TFCI value was
+  // formed within the decode budget.
   function automatic void check_tfci(int user, bit [9:0] word);
     tfci_expect_t expected_word;
     bit [9:0] sent;
     if (tfci_expect[user].size() == 0) begin
-      fail($sformatf("unexpected TFCI word for user %0d", user));
+      if (dropped_edge[user] >= 0 && edge_count - dropped_edge[user] <= TFCI_BUDGET + 1)
+        fail($sformatf("TFCI word %h of user %0d for frame %0d, which the writer dropped (decoded %h)", word, user,
+                       dropped_frame[user], dropped_word[user]));
+      else
+        fail($sformatf("unexpected TFCI word for user %0d", user));
+      pair_tfci(user, -1);
       return;
     end
     expected_word = tfci_expect[user].pop_front();
     tfci_words++;
     tfci_seen_edge[user] = edge_count - 1;
+    pair_tfci(user, expected_word.frame_no);
     if (word != expected_word.word)
       fail($sformatf("TFCI word of user %0d is %h, expected %h", user, word, expected_word.word));
     sent = tx.tfci_word(user, tx.frame_of_chip(user, (expected_word.odd_sample - 1) / 2));
@@ -377,7 +429,9 @@ module rake_tb;
       beat_now[user] = 0;
       if (tfci_seen_edge[user] >= 0 && tfci_seen_edge[user] < frame_now_appear[user])
         early_releases++;
+      pair_frame(user, frame_now[user].frame_no);
     end
+    model.take_beat(user);
     expected = model.beat(frame_now[user], beat_now[user]);
     if (sym_tdata[29:0] != expected || sym_tdata[31:30] != 2'b00)
       fail($sformatf("beat %0d of user %0d is %h, expected %h", beat_now[user], user, sym_tdata, expected));
@@ -502,6 +556,8 @@ module rake_tb;
 
   // APB
   event apb_setup;
+  real  apb_setup_ns = 0.0;
+  real  apb_answer_ns = 0.0;
 
   always @(posedge pclk) begin
     if (!finished) begin
@@ -519,6 +575,7 @@ module rake_tb;
     rdata = '0;
     @(posedge pclk);
     -> apb_setup;
+    apb_setup_ns = $realtime;
     @(negedge pclk);
     psel = 1'b1;
     penable = 1'b0;
@@ -534,6 +591,7 @@ module rake_tb;
         if (!presetn)
           break;
         if (pready) begin
+          apb_answer_ns = $realtime;
           rdata = prdata;
           error = pslverr;
           done = 1'b1;
@@ -822,6 +880,8 @@ module rake_tb;
         fail($sformatf("frame of user %0d was never read out", u));
       if (beat_now[u] >= 0 && frame_now_appear[u] + tail < edge_count)
         fail($sformatf("frame of user %0d stopped after %0d beats", u, beat_now[u]));
+      if (tfci_waiting[u] > 0 && !model.frame_pending(u, tfci_waiting_frame[u]))
+        fail($sformatf("TFCI word of user %0d for frame %0d has no frame on sym_", u, tfci_waiting_frame[u]));
     end
   endfunction
 
@@ -947,11 +1007,12 @@ module rake_tb;
   // The frame read in place n reads its first region about 62,512 + 7,680 n cycles after the first beat,
   // and the next frame checks that region at 67,600, so only the first user read in each partition keeps
   // its next frame. Ready stays high until every writer has checked its slot-1 region, so that the stall
-  // alone decides the overruns, and is random for the rest of the readout.
+  // alone decides the overruns, and is random for the rest of the readout. The run goes on to the end of
+  // the second frame, whose TFCI words come only for the frames kept.
   task automatic run_stall_over();
     int delays[CHANNEL_PATHS];
     longint start;
-    cycle_budget = 1_150_000;
+    cycle_budget = 2_060_000;
     ready_mode = READY_STALL;
     ready_after_stall = READY_HIGH;
     stall_cycles = 62_000;
@@ -967,8 +1028,11 @@ module rake_tb;
 
     // The next frame's writer reaches its slot-1 word 0 about 67,600 cycles after the first beat.
     wait_edge(start + 69_500);
-    for (int u = 0; u < USERS; u++)
+    for (int u = 0; u < USERS; u++) begin
       check_status(u, read_place(u) != 0);
+      if (model.overrun[u] != (read_place(u) != 0))
+        fail($sformatf("model gives user %0d OVERRUN %0d", u, model.overrun[u]));
+    end
     ready_mode = READY_RANDOM;
 
     // The frames before the dropped ones leave whole, and nothing follows them.
@@ -980,6 +1044,20 @@ module rake_tb;
     check_status(3, 1'b0);
     check_status(1, 1'b1);
     check_status(12, 1'b1);
+
+    // The second frame: a TFCI word and a whole frame for the first user read in each partition, neither
+    // for the others, whose TFCI_LAST keeps the first frame's word.
+    wait_chip(ROUND_LAG_CHIPS + 3 + 2 * CHIPS_PER_FRAME);
+    wait (beats >= (USERS + PARTS) * (LAST_BEAT + 1));
+    wait_edge(edge_count + 1500);
+    for (int u = 0; u < USERS; u++) begin
+      bit [31:0] data;
+      if (frames_done[u] != ((read_place(u) == 0) ? 2 : 1))
+        fail($sformatf("user %0d delivered %0d whole frames by the end of the second", u, frames_done[u]));
+      reg_read(tfci_last_addr(u), data);
+    end
+    if (tfci_words != USERS + PARTS)
+      fail($sformatf("%0d TFCI words in two frames, expected %0d", tfci_words, USERS + PARTS));
     report_counts();
   endtask
 
@@ -1015,6 +1093,78 @@ module rake_tb;
         presetn = 1'b1;
       end
     join
+  endtask
+
+  // presetn falls from 18 to 93 ns after the event that starts a SCRATCH write, so around the core's
+  // capture of the request, which follows the setup edge at 20 ns by two or three clk cycles. The write
+  // must take effect whole or not at all, and both must occur.
+  task automatic cut_writes_by_apb_reset();
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] data;
+    bit error;
+    bit done;
+    bit read_done;
+    int taken = 0;
+    int lost = 0;
+    for (int i = 0; i < 16; i++) begin
+      real cut_ns;
+      cut_ns = 18.0 + 5.0 * i;
+      old_value = (i % 2 == 0) ? 32'hA5A5_5A5A : 32'h3C3C_C3C3;
+      new_value = ~old_value;
+      reg_write(ADDR_SCRATCH, old_value);
+      transfer_into_apb_reset(1'b1, ADDR_SCRATCH, new_value, cut_ns, done);
+      apb_transfer(1'b0, ADDR_SCRATCH, 32'h0, data, error, read_done);
+      if (error) begin
+        fail("read of SCRATCH after presetn returned pslverr");
+      end else if (data == new_value) begin
+        void'(model.apb_write(ADDR_SCRATCH, new_value));
+        taken++;
+      end else if (data != old_value) begin
+        fail($sformatf("SCRATCH reads %h after a write of %h cut by presetn at %0.1f ns, expected %h or %h", data,
+                       new_value, cut_ns, old_value, new_value));
+      end else begin
+        lost++;
+        if (done)
+          fail($sformatf("write of %h completed before presetn but did not take effect", new_value));
+      end
+    end
+    note($sformatf("INFO presetn cut 16 SCRATCH writes, %0d took effect", taken));
+    if (taken == 0 || lost == 0)
+      fail($sformatf("presetn cuts left %0d writes done and %0d lost, expected some of each", taken, lost));
+  endtask
+
+  // rst_n falls from 90 to 15 ns ahead of the point at which the same refused U_OFFSET write, uncut, saw
+  // pready. That covers the span from the core's acknowledge to the APB answer, so the answer of some
+  // writes is on its way when the core's state is cleared. Every write must still end with pslverr.
+  task automatic cut_refusals_by_reset();
+    bit [11:0] offset_addr;
+    bit [31:0] rdata;
+    bit error;
+    bit done;
+    real answer_ns;
+    offset_addr = user_addr(6, WORD_U_OFFSET);
+    for (int i = 0; i < 16; i++) begin
+      real cut_ns;
+      reg_write(user_addr(6, WORD_U_CTRL), u_ctrl(1'b1, 9, 9));
+      reg_write_error(offset_addr, 32'd300, 1'b1);
+      answer_ns = apb_answer_ns - apb_setup_ns;
+      cut_ns = answer_ns - 90.0 + 5.0 * i;
+      fork
+        apb_transfer(1'b1, offset_addr, 32'd300, rdata, error, done);
+        begin
+          @(apb_setup);
+          #(cut_ns);
+          assert_core_reset();
+        end
+      join
+      if (done && !error)
+        fail($sformatf("refused write to %h returned OKAY with rst_n falling %0.1f ns before its answer", offset_addr,
+                       answer_ns - cut_ns));
+      wait_cycles(20);
+      release_core_reset();
+    end
+    reg_check(offset_addr, 32'h0);
   endtask
 
   // presetn alone and then rst_n alone, each cutting APB transfers in mid-traffic, with users whose
@@ -1128,6 +1278,10 @@ module rake_tb;
     wait_cycles(40);
     release_core_reset();
     reg_check(sir_target_addr(4), 32'h0);
+
+    // Resets across the request and the answer of the clock crossing
+    cut_writes_by_apb_reset();
+    cut_refusals_by_reset();
 
     // Traffic from reference sample 0 again, without contention
     wait_cycles(30);
@@ -1272,6 +1426,8 @@ module rake_tb;
       beat_now[u] = -1;
       tfci_seen_edge[u] = -1;
       frames_done[u] = 0;
+      tfci_waiting[u] = 0;
+      dropped_edge[u] = -1;
     end
 
     #100.3;

@@ -39,7 +39,7 @@ package rake_tb_pkg;
     return part_addr(user / USERS_PER_PART, 4 * (user % USERS_PER_PART) + word);
   endfunction
 
-  // U_STATUS reads carry OVERRUN in bit 0, which the model leaves at 0.
+  // U_STATUS reads ignore OVERRUN in bit 0, which the model sets some cycles ahead of the design.
   function automatic bit [31:0] read_mask(bit [11:0] addr);
     bit partition_space = addr[11] || (addr[11:9] == 3'b001);
     bit status_word = (addr[8:2] < 7'h10) && (addr[3:2] == 2'd3);

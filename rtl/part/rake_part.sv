@@ -28,6 +28,7 @@ module rake_part
   output logic [1:0]            tfs_user,
   output logic [4:0]            tfs_index,
   output logic [SOFT_W-1:0]     tfs_data,
+  output logic                  tfs_drop,
 
   // FRAME RELEASE
   input  logic                  rel_valid,
@@ -199,27 +200,32 @@ module rake_part
   logic [USERS_PER_PART-1:0]              frame_ready;
   logic [USERS_PER_PART-1:0][3:0]         frame_region;
   logic [USERS_PER_PART-1:0]              frame_take;
+  logic [USERS_PER_PART-1:0]              frame_writing;
 
   rake_sym_writer u_writer (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .soft_valid   (soft_valid),
-    .soft_user    (soft_user),
-    .soft_data    (soft_data),
-    .soft_first   (soft_first),
-    .rel_valid    (rel_valid_q),
-    .rel_user     (rel_user_q),
-    .write_en     (write_en),
-    .write_addr   (write_addr),
-    .write_data   (write_data),
-    .free_valid   (free_valid),
-    .free_user    (free_user),
-    .free_region  (free_region),
-    .frame_ready  (frame_ready),
-    .frame_region (frame_region),
-    .frame_take   (frame_take),
-    .overrun_set  (overrun_set)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .soft_valid    (soft_valid),
+    .soft_user     (soft_user),
+    .soft_data     (soft_data),
+    .soft_first    (soft_first),
+    .tfs_valid     (dsp_tfs_valid),
+    .tfs_user      (dsp_tfs_user),
+    .tfs_index     (dsp_tfs_index),
+    .rel_valid     (rel_valid_q),
+    .rel_user      (rel_user_q),
+    .write_en      (write_en),
+    .write_addr    (write_addr),
+    .write_data    (write_data),
+    .free_valid    (free_valid),
+    .free_user     (free_user),
+    .free_region   (free_region),
+    .frame_ready   (frame_ready),
+    .frame_region  (frame_region),
+    .frame_take    (frame_take),
+    .frame_writing (frame_writing),
+    .overrun_set   (overrun_set)
   );
 
   // SYMBOL BUFFERS
@@ -303,15 +309,18 @@ module rake_part
     end
   end
 
+  // An idle writer has dropped or refused the frame, so the top must not announce it
   always_ff @(posedge port_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tfs_user <= '0;
       tfs_index <= '0;
       tfs_data <= '0;
+      tfs_drop <= 1'b0;
     end else if (dsp_tfs_valid) begin
       tfs_user <= dsp_tfs_user;
       tfs_index <= dsp_tfs_index;
       tfs_data <= dsp_tfs_data;
+      tfs_drop <= ~frame_writing[dsp_tfs_user];
     end
   end
 

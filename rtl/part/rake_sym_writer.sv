@@ -12,6 +12,11 @@ module rake_sym_writer
   input  logic [SOFT_W-1:0]                     soft_data,
   input  logic                                  soft_first,
 
+  // TFCI VALUES
+  input  logic                                  tfs_valid,
+  input  logic [1:0]                            tfs_user,
+  input  logic [4:0]                            tfs_index,
+
   // FRAME RELEASE
   input  logic                                  rel_valid,
   input  logic [1:0]                            rel_user,
@@ -31,12 +36,14 @@ module rake_sym_writer
   output logic [USERS_PER_PART-1:0][3:0]        frame_region,
   input  logic [USERS_PER_PART-1:0]             frame_take,
 
+  output logic [USERS_PER_PART-1:0]             frame_writing,
   output logic [USERS_PER_PART-1:0]             overrun_set
 );
 
   localparam int REGIONS = 16;
   localparam int RECORDS = 4;
   localparam int PACK_W = 9 * SOFT_W;
+  localparam logic [4:0] LAST_TFCI = 5'(2 * SLOTS_PER_FRAME - 1);
 
   // INPUT REGISTER
   logic [USERS_PER_PART-1:0] value_hit;
@@ -78,10 +85,11 @@ module rake_sym_writer
     logic [3:0]         frame_start;
     logic [REGIONS-1:0] held;
     logic [2:0]         started;
-    logic [2:0]         released;
+    logic [2:0]         credit;
     logic [2:0]         head;
     logic [RECORDS-1:0] record_dropped;
     logic [RECORDS-1:0] record_complete;
+    logic [RECORDS-1:0] record_announced;
     logic [3:0]         record_region [RECORDS];
 
     assign hit = value_hit[u];
@@ -116,6 +124,7 @@ module rake_sym_writer
 
     assign write_region[u] = region;
     assign write_word[u] = word;
+    assign frame_writing[u] = writing;
 
     // A frame that overruns or is cut short by the next frame start gives back its regions
     logic       drop;
@@ -191,30 +200,41 @@ module rake_sym_writer
     end
 
     // Frame records, in start order
+    // The top sends a TFCI word and a release only for a frame that is still
+    // writing when its value 29 passes, so releases count as credits for the
+    // announced records. A record dropped before its value 29 leaves without one.
     logic [1:0] current;
     logic [1:0] oldest;
+    logic       announce;
     logic       release_hit;
-    logic       head_released;
-    logic       discard;
+    logic       head_open;
+    logic       head_credit;
+    logic       discard_silent;
+    logic       discard_released;
     logic       advance;
+    logic       consume;
 
     assign current = 2'(started - 3'd1);
     assign oldest = head[1:0];
-    assign release_hit = rel_valid & (rel_user == u) & (released != started);
-    assign head_released = (head != released);
-    assign discard = head_released & record_dropped[oldest];
-    assign advance = discard | frame_take[u];
-    assign frame_ready[u] = head_released & record_complete[oldest] & ~record_dropped[oldest];
+    assign announce = tfs_valid & (tfs_user == u) & (tfs_index == LAST_TFCI) & writing;
+    assign release_hit = rel_valid & (rel_user == u) & (credit != 3'(RECORDS));
+    assign head_open = (head != started);
+    assign head_credit = (credit != 3'd0);
+    assign discard_silent = head_open & record_dropped[oldest] & ~record_announced[oldest];
+    assign discard_released = head_open & record_dropped[oldest] & record_announced[oldest] & head_credit;
+    assign advance = discard_silent | discard_released | frame_take[u];
+    assign consume = discard_released | frame_take[u];
+    assign frame_ready[u] = head_open & record_complete[oldest] & ~record_dropped[oldest] & head_credit;
     assign frame_region[u] = record_region[oldest];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         started <= '0;
-        released <= '0;
+        credit <= '0;
         head <= '0;
       end else begin
         started <= started + 3'(opening);
-        released <= released + 3'(release_hit);
+        credit <= credit + 3'(release_hit) - 3'(consume);
         head <= head + 3'(advance);
       end
     end
@@ -234,12 +254,15 @@ module rake_sym_writer
         if (!rst_n) begin
           record_dropped[k] <= 1'b0;
           record_complete[k] <= 1'b0;
+          record_announced[k] <= 1'b0;
         end else if (opened) begin
           record_dropped[k] <= 1'b0;
           record_complete[k] <= 1'b0;
+          record_announced[k] <= 1'b0;
         end else if (current == k) begin
           record_dropped[k] <= record_dropped[k] | drop;
           record_complete[k] <= record_complete[k] | frame_end;
+          record_announced[k] <= record_announced[k] | announce;
         end
       end
     end

@@ -26,7 +26,10 @@ module rake_apb_core
   input  logic [PARTS-1:0]                    cfg_err,
 
   // GLOBAL REGISTERS
-  output logic [USERS-1:0][TARGET_W-1:0]      sir_target,
+  output logic                                target_write,
+  output logic [3:0]                          target_user,
+  output logic [TARGET_W-1:0]                 target_wdata,
+  input  logic [TARGET_W-1:0]                 target_rdata,
   input  logic                                tfci_done,
   input  logic [3:0]                          tfci_done_user,
   input  logic [9:0]                          tfci_done_data
@@ -59,10 +62,9 @@ module rake_apb_core
   logic [PARTS-1:0]       pending_next;
   logic [31:0]            response_rdata;
   logic                   response_err;
-  logic                   rdata_load;
+  logic                   response_load;
   logic [31:0]            top_rdata;
   logic                   scratch_write;
-  logic                   target_write;
   logic                   global_clk;
   logic [31:0]            scratch;
   logic                   last_clk;
@@ -86,7 +88,7 @@ module rake_apb_core
   // TRANSFER CLOCK
   rake_clock_gate u_gate_transfer (
     .clk     (clk),
-    .en      (start || rdata_load),
+    .en      (start || response_load),
     .test_en (scan_en),
     .gclk    (transfer_clk)
   );
@@ -125,7 +127,6 @@ module rake_apb_core
       link_ack <= 1'b0;
       cfg_issue <= '0;
       pending <= '0;
-      response_err <= 1'b0;
     end else begin
       cfg_issue <= '0;
 
@@ -141,7 +142,6 @@ module rake_apb_core
           end
         end
         DECODE: begin
-          response_err <= 1'b0;
           if (part_space) begin
             cfg_issue <= part_select;
             pending <= part_select;
@@ -153,9 +153,6 @@ module rake_apb_core
         end
         WAIT: begin
           pending <= pending_next;
-          if ((cfg_ack & cfg_err) != '0) begin
-            response_err <= 1'b1;
-          end
           if (pending_next == '0) begin
             link_ack <= 1'b1;
             state <= ANSWER;
@@ -177,16 +174,20 @@ module rake_apb_core
   assign cfg_addr = word;
   assign cfg_wdata = request_wdata;
 
-  // RESPONSE DATA
+  // RESPONSE
   // Partitions drive zero outside their acknowledge, so the responses are
-  // simply ORed into the word.
-  assign rdata_load = state == DECODE || (state == WAIT && cfg_ack != '0);
+  // simply ORed into the word. Data and error have no reset and load only
+  // here, so a reset after link_ack rose cannot change the answer that the
+  // APB side is about to take.
+  assign response_load = state == DECODE || (state == WAIT && cfg_ack != '0);
 
   always_ff @(posedge transfer_clk) begin
     if (state == DECODE) begin
       response_rdata <= top_rdata;
-    end else if (rdata_load) begin
+      response_err <= 1'b0;
+    end else if (response_load) begin
       response_rdata <= response_rdata | cfg_rdata[0] | cfg_rdata[1] | cfg_rdata[2] | cfg_rdata[3];
+      response_err <= response_err | ((cfg_ack & cfg_err) != '0);
     end
   end
 
@@ -203,7 +204,7 @@ module rake_apb_core
       end else if (word == 7'h02) begin
         top_rdata = INFO_VALUE;
       end else if (word[6:4] == 3'b001) begin
-        top_rdata[TARGET_W-1:0] = sir_target[word[3:0]];
+        top_rdata[TARGET_W-1:0] = target_rdata;
       end else if (word[6:4] == 3'b010) begin
         top_rdata[9:0] = tfci_last_data[word[3:0]];
         top_rdata[16] = tfci_last_valid[word[3:0]];
@@ -211,13 +212,12 @@ module rake_apb_core
     end
   end
 
-  // SCRATCH AND SIR TARGETS
+  // SCRATCH
   assign scratch_write = state == DECODE && top_space && request_write && word == 7'h01;
-  assign target_write = state == DECODE && top_space && request_write && word[6:4] == 3'b001;
 
   rake_clock_gate u_gate_global (
     .clk     (clk),
-    .en      (scratch_write || target_write),
+    .en      (scratch_write),
     .test_en (scan_en),
     .gclk    (global_clk)
   );
@@ -230,17 +230,11 @@ module rake_apb_core
     end
   end
 
-  always_ff @(posedge global_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sir_target <= '0;
-    end else begin
-      for (int user = 0; user < USERS; user++) begin
-        if (target_write && word[3:0] == 4'(user)) begin
-          sir_target[user] <= request_wdata[TARGET_W-1:0];
-        end
-      end
-    end
-  end
+  // SIR TARGETS
+  // The registers sit in the TPC unit. A read takes the addressed target back through the same user field.
+  assign target_write = state == DECODE && top_space && request_write && word[6:4] == 3'b001;
+  assign target_user = word[3:0];
+  assign target_wdata = request_wdata[TARGET_W-1:0];
 
   // LAST TFCI WORDS
   rake_clock_gate u_gate_last (

@@ -45,10 +45,12 @@ module rake_part_port
   input  logic [1:0]            part_tfs_user,
   input  logic [4:0]            part_tfs_index,
   input  logic [SOFT_W-1:0]     part_tfs_data,
+  input  logic                  part_tfs_drop,
   output logic                  tfs_valid,
   output logic [1:0]            tfs_user,
   output logic [4:0]            tfs_index,
   output logic [SOFT_W-1:0]     tfs_data,
+  output logic                  tfs_drop,
 
   // FRAME RELEASE
   input  logic                  rel_valid,
@@ -121,6 +123,7 @@ module rake_part_port
     tfs_user <= part_tfs_user;
     tfs_index <= part_tfs_index;
     tfs_data <= part_tfs_data;
+    tfs_drop <= part_tfs_drop;
   end
 
   // REGISTER RESPONSE

@@ -11,6 +11,7 @@ module rake_tfci
   input  logic [PARTS-1:0][1:0]         tfs_user,
   input  logic [PARTS-1:0][4:0]         tfs_index,
   input  logic [PARTS-1:0][SOFT_W-1:0]  tfs_data,
+  input  logic [PARTS-1:0]              tfs_drop,
 
   // DECODED WORDS
   output logic                          done,
@@ -53,8 +54,10 @@ module rake_tfci
   logic [1:0]               input_user [PARTS];
   logic [4:0]               input_index [PARTS];
   logic [SOFT_W-1:0]        input_data [PARTS];
+  logic [PARTS-1:0]         input_drop;
 
   logic [SOFT_W-1:0]        store_head_user [USERS];
+  logic [USERS-1:0]         frame_dropped;
   logic [PARTS-1:0]         complete;
   logic                     queue_empty;
   logic [3:0]               queue_head;
@@ -108,6 +111,7 @@ module rake_tfci
       input_user[part] <= tfs_user[part];
       input_index[part] <= tfs_index[part];
       input_data[part] <= tfs_data[part];
+      input_drop[part] <= tfs_drop[part];
     end
   end
 
@@ -124,6 +128,7 @@ module rake_tfci
     logic              rotate;
     logic              store_clk;
     logic [SOFT_W-1:0] values [VALUES];
+    logic              dropped;
 
     assign write = input_valid[PART] && input_user[PART] == LOCAL;
     assign rotate = gather && decode_user == 4'(user);
@@ -143,6 +148,17 @@ module rake_tfci
     end
 
     assign store_head_user[user] = values[VALUES-1];
+
+    // The flag of value 29 tells whether the partition will read the frame out
+    always_ff @(posedge store_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dropped <= 1'b0;
+      end else if (write && input_index[PART] == LAST_INDEX) begin
+        dropped <= input_drop[PART];
+      end
+    end
+
+    assign frame_dropped[user] = dropped;
   end
 
   // DECODE QUEUE
@@ -331,7 +347,8 @@ module rake_tfci
   end
 
   // RESULT
-  assign done = state == REPORT;
+  // A dropped frame is decoded as usual but gets no word, no release and no TFCI_LAST update
+  assign done = state == REPORT && !frame_dropped[decode_user];
   assign done_user = decode_user;
   assign done_data = {best_hypothesis, best_negative, best_position};
 

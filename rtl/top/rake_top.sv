@@ -73,7 +73,10 @@ module rake_top
   logic [PARTS-1:0]       cfg_err;
 
   // SIR, TFCI AND RELEASE
-  logic [USERS*TARGET_W-1:0] sir_target;
+  logic                   target_write;
+  logic [3:0]             target_user;
+  logic [TARGET_W-1:0]    target_wdata;
+  logic [TARGET_W-1:0]    target_rdata;
   logic [PARTS-1:0]       sir_valid;
   logic [1:0]             sir_user [PARTS];
   logic [SIR_W-1:0]       sir_signal [PARTS];
@@ -82,6 +85,7 @@ module rake_top
   logic [1:0]             tfs_user [PARTS];
   logic [4:0]             tfs_index [PARTS];
   logic [SOFT_W-1:0]      tfs_data [PARTS];
+  logic [PARTS-1:0]       tfs_drop;
   logic                   tfci_done;
   logic [3:0]             tfci_done_user;
   logic [9:0]             tfci_done_data;
@@ -110,6 +114,7 @@ module rake_top
   logic [1:0]             part_tfs_user [PARTS];
   logic [4:0]             part_tfs_index [PARTS];
   logic [SOFT_W-1:0]      part_tfs_data [PARTS];
+  logic [PARTS-1:0]       part_tfs_drop;
   logic [PARTS-1:0]       part_rel_valid;
   logic [1:0]             part_rel_user [PARTS];
   logic [PARTS-1:0]       part_cfg_req;
@@ -188,7 +193,10 @@ module rake_top
     .cfg_ack        (cfg_ack),
     .cfg_rdata      ({cfg_rdata[3], cfg_rdata[2], cfg_rdata[1], cfg_rdata[0]}),
     .cfg_err        (cfg_err),
-    .sir_target     (sir_target),
+    .target_write   (target_write),
+    .target_user    (target_user),
+    .target_wdata   (target_wdata),
+    .target_rdata   (target_rdata),
     .tfci_done      (tfci_done),
     .tfci_done_user (tfci_done_user),
     .tfci_done_data (tfci_done_data)
@@ -203,7 +211,10 @@ module rake_top
     .sir_user   ({sir_user[3], sir_user[2], sir_user[1], sir_user[0]}),
     .sir_signal ({sir_signal[3], sir_signal[2], sir_signal[1], sir_signal[0]}),
     .sir_interf ({sir_interf[3], sir_interf[2], sir_interf[1], sir_interf[0]}),
-    .sir_target (sir_target),
+    .target_write (target_write),
+    .target_user  (target_user),
+    .target_wdata (target_wdata),
+    .target_rdata (target_rdata),
     .tpc_valid  (tpc_valid),
     .tpc_user   (tpc_user),
     .tpc_bit    (tpc_bit)
@@ -218,6 +229,7 @@ module rake_top
     .tfs_user   ({tfs_user[3], tfs_user[2], tfs_user[1], tfs_user[0]}),
     .tfs_index  ({tfs_index[3], tfs_index[2], tfs_index[1], tfs_index[0]}),
     .tfs_data   ({tfs_data[3], tfs_data[2], tfs_data[1], tfs_data[0]}),
+    .tfs_drop   (tfs_drop),
     .done       (tfci_done),
     .done_user  (tfci_done_user),
     .done_data  (tfci_done_data),
@@ -281,10 +293,12 @@ module rake_top
     .part_tfs_user   (part_tfs_user[0]),
     .part_tfs_index  (part_tfs_index[0]),
     .part_tfs_data   (part_tfs_data[0]),
+    .part_tfs_drop   (part_tfs_drop[0]),
     .tfs_valid       (tfs_valid[0]),
     .tfs_user        (tfs_user[0]),
     .tfs_index       (tfs_index[0]),
     .tfs_data        (tfs_data[0]),
+    .tfs_drop        (tfs_drop[0]),
     .rel_valid       (rel_valid && rel_user[3:2] == 2'd0),
     .rel_user        (rel_user[1:0]),
     .part_rel_valid  (part_rel_valid[0]),
@@ -335,10 +349,12 @@ module rake_top
     .part_tfs_user   (part_tfs_user[1]),
     .part_tfs_index  (part_tfs_index[1]),
     .part_tfs_data   (part_tfs_data[1]),
+    .part_tfs_drop   (part_tfs_drop[1]),
     .tfs_valid       (tfs_valid[1]),
     .tfs_user        (tfs_user[1]),
     .tfs_index       (tfs_index[1]),
     .tfs_data        (tfs_data[1]),
+    .tfs_drop        (tfs_drop[1]),
     .rel_valid       (rel_valid && rel_user[3:2] == 2'd1),
     .rel_user        (rel_user[1:0]),
     .part_rel_valid  (part_rel_valid[1]),
@@ -389,10 +405,12 @@ module rake_top
     .part_tfs_user   (part_tfs_user[2]),
     .part_tfs_index  (part_tfs_index[2]),
     .part_tfs_data   (part_tfs_data[2]),
+    .part_tfs_drop   (part_tfs_drop[2]),
     .tfs_valid       (tfs_valid[2]),
     .tfs_user        (tfs_user[2]),
     .tfs_index       (tfs_index[2]),
     .tfs_data        (tfs_data[2]),
+    .tfs_drop        (tfs_drop[2]),
     .rel_valid       (rel_valid && rel_user[3:2] == 2'd2),
     .rel_user        (rel_user[1:0]),
     .part_rel_valid  (part_rel_valid[2]),
@@ -443,10 +461,12 @@ module rake_top
     .part_tfs_user   (part_tfs_user[3]),
     .part_tfs_index  (part_tfs_index[3]),
     .part_tfs_data   (part_tfs_data[3]),
+    .part_tfs_drop   (part_tfs_drop[3]),
     .tfs_valid       (tfs_valid[3]),
     .tfs_user        (tfs_user[3]),
     .tfs_index       (tfs_index[3]),
     .tfs_data        (tfs_data[3]),
+    .tfs_drop        (tfs_drop[3]),
     .rel_valid       (rel_valid && rel_user[3:2] == 2'd3),
     .rel_user        (rel_user[1:0]),
     .part_rel_valid  (part_rel_valid[3]),
@@ -481,6 +501,7 @@ module rake_top
     .tfs_user   (part_tfs_user[0]),
     .tfs_index  (part_tfs_index[0]),
     .tfs_data   (part_tfs_data[0]),
+    .tfs_drop   (part_tfs_drop[0]),
     .rel_valid  (part_rel_valid[0]),
     .rel_user   (part_rel_user[0]),
     .cfg_req    (part_cfg_req[0]),
@@ -515,6 +536,7 @@ module rake_top
     .tfs_user   (part_tfs_user[1]),
     .tfs_index  (part_tfs_index[1]),
     .tfs_data   (part_tfs_data[1]),
+    .tfs_drop   (part_tfs_drop[1]),
     .rel_valid  (part_rel_valid[1]),
     .rel_user   (part_rel_user[1]),
     .cfg_req    (part_cfg_req[1]),
@@ -549,6 +571,7 @@ module rake_top
     .tfs_user   (part_tfs_user[2]),
     .tfs_index  (part_tfs_index[2]),
     .tfs_data   (part_tfs_data[2]),
+    .tfs_drop   (part_tfs_drop[2]),
     .rel_valid  (part_rel_valid[2]),
     .rel_user   (part_rel_user[2]),
     .cfg_req    (part_cfg_req[2]),
@@ -583,6 +606,7 @@ module rake_top
     .tfs_user   (part_tfs_user[3]),
     .tfs_index  (part_tfs_index[3]),
     .tfs_data   (part_tfs_data[3]),
+    .tfs_drop   (part_tfs_drop[3]),
     .rel_valid  (part_rel_valid[3]),
     .rel_user   (part_rel_user[3]),
     .cfg_req    (part_cfg_req[3]),

@@ -12,7 +12,11 @@ module rake_tpc
   input  logic [PARTS-1:0][SIR_W-1:0]     sir_signal,
   input  logic [PARTS-1:0][SIR_W-1:0]     sir_interf,
 
-  input  logic [USERS-1:0][TARGET_W-1:0]  sir_target,
+  // SIR TARGET REGISTERS
+  input  logic                            target_write,
+  input  logic [3:0]                      target_user,
+  input  logic [TARGET_W-1:0]             target_wdata,
+  output logic [TARGET_W-1:0]             target_rdata,
 
   // TPC PORT
   output logic                            tpc_valid,
@@ -39,6 +43,8 @@ module rake_tpc
   logic [TARGET_W-1:0]    take_target;
   logic                   queue_clk;
   logic                   pipeline_clk;
+  logic                   target_clk;
+  logic [TARGET_W-1:0]    sir_target [USERS];
 
   logic                   input_valid;
   logic [3:0]             input_user;
@@ -60,6 +66,31 @@ module rake_tpc
   logic                   decision_valid;
   logic [3:0]             decision_user;
   logic                   decision_up;
+
+  // SIR TARGETS
+  // The targets sit beside the decision pipeline, so that only the register bus crosses the die.
+  rake_clock_gate u_gate_target (
+    .clk     (clk),
+    .en      (target_write),
+    .test_en (scan_en),
+    .gclk    (target_clk)
+  );
+
+  always_ff @(posedge target_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int user = 0; user < USERS; user++) begin
+        sir_target[user] <= '0;
+      end
+    end else begin
+      for (int user = 0; user < USERS; user++) begin
+        if (target_write && target_user == 4'(user)) begin
+          sir_target[user] <= target_wdata;
+        end
+      end
+    end
+  end
+
+  assign target_rdata = sir_target[target_user];
 
   // ARRIVAL ORDER
   // Words that cannot go straight to the input register wait in their

@@ -6,6 +6,8 @@ module model_selftest;
   localparam int CHIPS_PER_FRAME = 38400;
   localparam int SAMPLES_PER_FRAME = 2 * CHIPS_PER_FRAME;
   localparam int VALUES_PER_FRAME = 9600;
+  localparam int PATHS = rake_pkg::PATHS_PER_USER;
+  localparam bit [31:0] INFO_VALUE = 32'(rake_pkg::FINGERS << 8 | PATHS);
 
   // M(i,6) to M(i,9) of the specification's mask table, bit i of each word is row i
   localparam bit [31:0] MASK_COLUMNS [4] = '{32'hBB83E30A, 32'h38EDD9C0, 32'h35364FA8, 32'h22BD761C};
@@ -203,6 +205,11 @@ module model_selftest;
     return errors;
   endfunction
 
+  function automatic void read_frame(rake_model model, int user);
+    repeat (1920)
+      model.take_beat(user);
+  endfunction
+
   // SINGLE USER
   task automatic run_single(bit noisy, bit wrong_code);
     rake_model model;
@@ -215,6 +222,7 @@ module model_selftest;
     bit [23:0] code;
     longint samples;
     longint delay_change;
+    bit frame_read;
     int errors;
     longint signal_total;
     longint interf_total;
@@ -251,8 +259,8 @@ module model_selftest;
     check(!model.apb_write(12'h040 + 12'(4 * user), 32'h0000_0100), "target write");
 
     check(model.apb_read(12'h000) == 32'h5241_4B45, "ID");
-    check(model.apb_read(12'h008) == 32'h0000_0C03, "INFO");
-    check(model.apb_read(part_address(2, 'h7F)) == 32'h0000_0C03, "P_INFO");
+    check(model.apb_read(12'h008) == INFO_VALUE, "INFO");
+    check(model.apb_read(part_address(2, 'h7F)) == INFO_VALUE, "P_INFO");
 
     // refused while enabled, broadcast taken by the other partitions
     check(model.apb_write(part_address(part, 4 * local_user + 2), 32'h0012_3456), "code write while enabled");
@@ -272,13 +280,19 @@ module model_selftest;
     check(model.apb_read(part_address(part, 4 * local_user + 3)) == 0, "U_STATUS before the first frame");
     samples = 2 * (254 + 1000 + 2 * CHIPS_PER_FRAME) + 64;
     delay_change = 2 * (254 + 1000 + CHIPS_PER_FRAME + 5 * CHIPS_PER_SLOT + 1000);
+    frame_read = 0;
     for (longint n = 0; n < samples; n++) begin
       // delay 38 reads the second sample of the same chip, so only the estimate clear shows
       if (n == delay_change)
         check(!model.apb_write(part_address(part, 'h20 + 7), {15'b0, 9'd38, 5'b0, 2'(local_user), 1'b1}),
               "delay change");
       model.sample(tx.sample(n));
+      if (!frame_read && model.frames[user].size() == 1) begin
+        read_frame(model, user);
+        frame_read = 1;
+      end
     end
+    check(model.dropped_q.size() == 0 && model.unsure_q.size() == 0 && !model.overrun[user], "no frame dropped");
 
     // FRAMES
     check(model.frames[user].size() == 2, $sformatf("frames of user %0d: %0d", user, model.frames[user].size()));
@@ -348,6 +362,7 @@ module model_selftest;
     tfci_t tfci;
     bit [31:0] stream[$];
     int decoded[USERS];
+    int read_count[USERS];
     longint signal_total;
     longint interf_total;
     int errors;
@@ -372,8 +387,9 @@ module model_selftest;
       for (int path = 0; path < 3; path++) begin
         delay = 3 + 29 * u + ((path == 0) ? 0 : (path == 1) ? 6 : 45);
         tx.paths.push_back('{user: u, delay: delay, gain: 1, rotation: '{(u + path) % 4, (u + 2 * path + 1) % 4}});
-        check(!model.apb_write(part_address(u / 4, 'h20 + 3 * (u % 4) + path),
-                               {15'b0, 9'(delay), 5'b0, 2'(u % 4), 1'b1}), "finger write");
+        if (path < PATHS)
+          check(!model.apb_write(part_address(u / 4, 'h20 + PATHS * (u % 4) + path),
+                                 {15'b0, 9'(delay), 5'b0, 2'(u % 4), 1'b1}), "finger write");
       end
       check(!model.apb_write(part_address(u / 4, 4 * (u % 4) + 1), 32'(tx.offset[u])), "offset write");
       check(!model.apb_write(part_address(u / 4, 4 * (u % 4) + 2), {8'b0, code}), "code write");
@@ -387,10 +403,18 @@ module model_selftest;
       stream.push_back(tx.sample(n));
 
     // the bracket times the model alone
+    read_count = '{default: 0};
     $system("date +'model start %s.%N'");
-    foreach (stream[n])
+    foreach (stream[n]) begin
       model.sample(stream[n]);
+      for (int u = 0; u < USERS; u++)
+        if (model.frames[u].size() > read_count[u]) begin
+          read_frame(model, u);
+          read_count[u]++;
+        end
+    end
     $system("date +'model end %s.%N'");
+    check(model.dropped_q.size() == 0 && model.unsure_q.size() == 0, "no frame dropped");
 
     decoded = '{default: 0};
     while (model.tfci_q.size() > 0) begin
@@ -426,6 +450,99 @@ module model_selftest;
              model.tpc_q.size(), ratio, expected, errors, USERS * VALUES_PER_FRAME);
   endtask
 
+  // OVERRUN
+  // One user whose first frame is read out only after the second frame's slot-1 check, so the second frame
+  // is dropped. The third frame starts on the regions that the second gave back and is kept. Its readout has
+  // 8 beats to go for the region that the fourth frame checks, too near to predict. With read_early the
+  // first frame is read in time, which the checks must catch.
+  task automatic run_overrun(bit read_early);
+    rake_model model;
+    transmitter tx;
+    frame_t frame;
+    tfci_t tfci;
+    region_check_t unsure;
+    int user;
+    int part;
+    int local_user;
+    longint start;
+    longint samples;
+    bit [31:0] status;
+
+    model = new();
+    tx = new();
+    user = 9;
+    part = user / 4;
+    local_user = user % 4;
+    tx.load_code(user, 24'h51_7A03);
+    tx.offset[user] = 1000;
+    tx.beta_data[user] = 40;
+    tx.beta_control[user] = 30;
+    tx.noise_sigma = 0.0;
+    tx.paths.push_back('{user: user, delay: 12, gain: 1, rotation: '{2, 3}});
+    for (int s = 0; s < 15; s++)
+      for (int p = 0; p < 4; p++)
+        tx.pilot_bits[p][s] = 6'(transmitter::mix(32'(s + 300)));
+    for (int s = 0; s < 15; s++)
+      check(!model.apb_write(part_address(part, 'h40 + s), {26'b0, tx.pilot_bits[part][s]}), "pilot write");
+    check(!model.apb_write(part_address(part, 4 * local_user + 1), 32'd1000), "offset write");
+    check(!model.apb_write(part_address(part, 4 * local_user + 2), 32'h0051_7A03), "code write");
+    check(!model.apb_write(part_address(part, 4 * local_user), 32'h000D_0D01), "control write");
+    check(!model.apb_write(part_address(part, 'h20), {15'b0, 9'd12, 5'b0, 2'(local_user), 1'b1}), "finger write");
+
+    // sample of user chip c
+    start = 2 * (254 + 1000);
+    samples = start + 2 * (3 * CHIPS_PER_FRAME + 2 * CHIPS_PER_SLOT + 100);
+    for (longint n = 0; n < samples; n++) begin
+      model.sample(tx.sample(n));
+
+      if (n == start + 2 * (CHIPS_PER_FRAME + 100) && read_early)
+        read_frame(model, user);
+      if (n == start + 2 * (CHIPS_PER_FRAME + 2 * CHIPS_PER_SLOT)) begin
+        status = model.apb_read(part_address(part, 4 * local_user + 3));
+        check(status[0] == 1, "OVERRUN after the slot-1 check of the second frame");
+        check(!model.apb_write(part_address(part, 4 * local_user + 3), 32'h1), "OVERRUN clear");
+        status = model.apb_read(part_address(part, 4 * local_user + 3));
+        check(status == 32'h2, "OVERRUN cleared");
+      end
+      if (n == start + 2 * (CHIPS_PER_FRAME + 5 * CHIPS_PER_SLOT) && !read_early)
+        read_frame(model, user);
+      if (n == start + 2 * (2 * CHIPS_PER_FRAME - 100))
+        check(model.apb_read(12'h080 + 12'(4 * user)) == {15'b0, 1'b1, 6'b0, tx.tfci_word(user, 0)},
+              "TFCI_LAST keeps the first frame's word");
+      if (n == start + 2 * (3 * CHIPS_PER_FRAME + 100))
+        repeat (120)
+          model.take_beat(user);
+    end
+
+    // frames 0 and 2 kept, 1 and 3 dropped
+    check(model.frames[user].size() == 2, $sformatf("%0d frames kept", model.frames[user].size()));
+    for (int f = 0; f < 4 && model.frames[user].size() > 0; f += 2) begin
+      frame = model.frames[user].pop_front();
+      check(frame.frame_no == f, $sformatf("frame number %0d, expected %0d", frame.frame_no, f));
+      check(data_errors(frame, tx, f, 0, (f == 0) ? 383 : 0) == 0, $sformatf("frame %0d data", f));
+    end
+    check(model.tfci_q.size() == 2, $sformatf("%0d TFCI words", model.tfci_q.size()));
+    for (int f = 0; f < 4 && model.tfci_q.size() > 0; f += 2) begin
+      tfci = model.tfci_q.pop_front();
+      check(tfci.frame_no == f && tfci.word == tx.tfci_word(user, f), $sformatf("TFCI word of frame %0d", f));
+    end
+    check(model.dropped_q.size() == 1, $sformatf("%0d TFCI words held back", model.dropped_q.size()));
+    if (model.dropped_q.size() > 0) begin
+      tfci = model.dropped_q.pop_front();
+      check(tfci.frame_no == 1 && tfci.word == tx.tfci_word(user, 1), "TFCI word held back for frame 1");
+    end
+    check(model.apb_read(12'h080 + 12'(4 * user)) == {15'b0, 1'b1, 6'b0, tx.tfci_word(user, 2)}, "TFCI_LAST");
+
+    // the fourth frame's slot-1 check
+    check(model.unsure_q.size() == 1, $sformatf("%0d unsure checks", model.unsure_q.size()));
+    if (model.unsure_q.size() > 0) begin
+      unsure = model.unsure_q.pop_front();
+      check(unsure.user == user && unsure.frame_no == 3 && unsure.slot == 1, "unsure check of frame 3, slot 1");
+    end
+    check(model.overrun[user] && !model.frame_pending(user, 3) && model.frame_pending(user, 2), "frame 3 dropped");
+    $display("overrun, read early %0d: %0d samples", read_early, samples);
+  endtask
+
   initial begin
     string name;
     if (!$value$plusargs("case=%s", name))
@@ -434,6 +551,7 @@ module model_selftest;
       "single": run_single(0, $test$plusargs("wrong_code"));
       "noisy": run_single(1, $test$plusargs("wrong_code"));
       "load": run_load();
+      "overrun": run_overrun($test$plusargs("read_early"));
       default: check(0, {"unknown case ", name});
     endcase
     if (failures > 0)

@@ -28,6 +28,7 @@ module rake_part
   output logic [1:0]            tfs_user,
   output logic [4:0]            tfs_index,
   output logic [SOFT_W-1:0]     tfs_data,
+  output logic                  tfs_drop,
 
   // FRAME RELEASE
   input  logic                  rel_valid,
@@ -54,7 +55,8 @@ module rake_part
   //   0x70 SIR word for user [1:0], or users 0 to 3 on consecutive cycles
   //        with [8]; S from 0x71 (plus the user), I from 0x72
   //   0x74 TFCI frame of user [1:0] for word [13:4] plus the tag, one value
-  //        every [19:16] + 1 cycles, all values zero with [20]
+  //        every [19:16] + 1 cycles, all values zero with [20], the drop
+  //        flag on value 29 with [21] and on values 0 to 28 with [22]
   //   0x78 [15:4] symbol beats of user [1:0]
   //   0x7C reads {last released user, release count}
   //   0x7E is refused, 0x7F reads P_INFO
@@ -81,6 +83,8 @@ module rake_part
   logic [3:0]  tfs_wait;
   logic [9:0]  tfs_word;
   logic        tfs_zero;
+  logic        tfs_drop_last;
+  logic        tfs_drop_early;
   logic [1:0]  tfs_owner;
 
   logic [11:0] sym_left;
@@ -183,6 +187,8 @@ module rake_part
         tfs_gap <= access_wdata[19:16];
         tfs_wait <= '0;
         tfs_zero <= access_wdata[20];
+        tfs_drop_last <= access_wdata[21];
+        tfs_drop_early <= access_wdata[22];
       end else if (tfs_left != 0 && tfs_wait != 0) begin
         tfs_wait <= tfs_wait - 1'b1;
       end else if (tfs_left != 0) begin
@@ -190,6 +196,7 @@ module rake_part
         tfs_user <= tfs_owner;
         tfs_index <= tfs_next;
         tfs_data <= soft_value(tfs_word, int'(tfs_next), tfs_zero);
+        tfs_drop <= (tfs_next == 5'd29) ? tfs_drop_last : tfs_drop_early;
         tfs_next <= tfs_next + 1'b1;
         tfs_left <= tfs_left - 1'b1;
         tfs_wait <= tfs_gap;

@@ -97,8 +97,9 @@ module tb_rake_top;
     return 12'h200 | 12'(word << 2);
   endfunction
 
-  function automatic logic [31:0] tfci_command(input int user, input logic [9:0] word, input int gap, input logic zero);
-    return 32'(user) | (32'(word) << 4) | (32'(gap) << 16) | (32'(zero) << 20);
+  function automatic logic [31:0] tfci_command(input int user, input logic [9:0] word, input int gap, input logic zero,
+                                               input logic drop_last = 1'b0, input logic drop_early = 1'b0);
+    return 32'(user) | (32'(word) << 4) | (32'(gap) << 16) | (32'(zero) << 20) | (32'(drop_last) << 21) | (32'(drop_early) << 22);
   endfunction
 
   // APB MASTER
@@ -417,6 +418,8 @@ module tb_rake_top;
   endtask
 
   // TEST SEQUENCE
+  localparam logic [31:0] INFO_VALUE = {19'd0, 5'(FINGERS), 4'd0, 4'(PATHS_PER_USER)};
+
   initial begin
     logic [31:0] rdata;
     logic        err;
@@ -460,7 +463,7 @@ module tb_rake_top;
     // TOP REGISTERS
     reg_check(12'h000, 32'h5241_4B45);
     apb_length_top = apb_length;
-    reg_check(12'h008, 32'h0000_0C03);
+    reg_check(12'h008, INFO_VALUE);
     reg_check(12'h004, 32'h0);
     reg_write(12'h004, 32'hA5A5_5A5A);
     reg_check(12'h004, 32'hA5A5_5A5A);
@@ -486,7 +489,7 @@ module tb_rake_top;
     reg_write(part_addr(3, 6), 32'h3333_0006);
     reg_check(bcast_addr(6), 32'hCAFE_0006);
     reg_check(bcast_addr(7'h60), 32'h0);
-    reg_check(part_addr(3, 7'h7F), 32'h0000_0C03);
+    reg_check(part_addr(3, 7'h7F), INFO_VALUE);
     reg_write(part_addr(1, 7'h7E), 32'h1, 1'b1);
     reg_check(part_addr(2, 7'h7E), 32'h0, 1'b1);
     reg_write(bcast_addr(7'h7E), 32'h1, 1'b1);
@@ -573,6 +576,28 @@ module tb_rake_top;
       wait_until_idle("TFCI", 2000);
     end
     expect_equal("TFCI words", tfci_count, 18);
+
+    // TFCI, DROPPED FRAMES
+    // Only the flag of value 29 counts. A dropped frame gives no word, no
+    // release and no TFCI_LAST update.
+    reg_check(part_addr(1, 7'h7C), 32'h0000_0102);
+    reg_write(part_addr(1, 7'h74), tfci_command(2, 10'h0AB, 0, 1'b0, 1'b1, 1'b0));
+    repeat (60) @(negedge clk);
+    wait_until_idle("TFCI", 2000);
+    reg_check(12'h080 + 4 * 6, 32'h0001_02CE);
+    reg_check(part_addr(1, 7'h7C), 32'h0000_0102);
+    reg_write(part_addr(3, 7'h74), tfci_command(2, 10'h1C3, 1, 1'b0, 1'b1, 1'b1));
+    repeat (100) @(negedge clk);
+    wait_until_idle("TFCI", 2000);
+    reg_check(12'h080 + 4 * 14, 32'h0000_0000);
+    reg_write(part_addr(1, 7'h74), tfci_command(2, 10'h0AB, 0, 1'b0, 1'b0, 1'b1));
+    tfci_expect.push_back('{user: 4'd6, word: 10'h0AC});
+    peak_expect.push_back(peak_coded);
+    repeat (60) @(negedge clk);
+    wait_until_idle("TFCI", 2000);
+    reg_check(12'h080 + 4 * 6, 32'h0001_00AC);
+    reg_check(part_addr(1, 7'h7C), 32'h0000_0203);
+    expect_equal("TFCI words", tfci_count, 19);
 
     // MERGER UNDER BACKPRESSURE
     ready_percent = 40;
@@ -682,6 +707,26 @@ module tb_rake_top;
     reg_check(12'h004, 32'h0);
     reg_check(part_addr(3, 6), 32'h0);
     reg_check(12'h000, 32'h5241_4B45);
+
+    // CORE RESET BETWEEN ACKNOWLEDGE AND ANSWER
+    // rst_n falls after the APB side has seen the acknowledge of a refused
+    // read and before it takes the answer, which must keep its error.
+    fork
+      apb(1'b0, part_addr(2, 7'h7E), '0, rdata, err);
+      begin
+        @(posedge dut.u_apb_slave.ack_seen);
+        #1;
+        expect_equal("APB side waiting for the answer", int'(dut.u_apb_slave.state), 1);
+        rst_n = 1'b0;
+      end
+    join
+    expect_equal("pslverr of refused read cut by core reset", err, 1);
+    expect_equal("prdata of refused read cut by core reset", rdata, 0);
+    repeat (4) @(negedge pclk);
+    rst_n = 1'b1;
+    repeat (6) @(negedge pclk);
+    reg_check(12'h000, 32'h5241_4B45);
+    reg_check(part_addr(1, 7'h7E), 32'h0, 1'b1);
 
     // SUMMARY
     $display("APB access length: %0d pclk cycles to a top register, %0d to a partition", apb_length_top, apb_length_part);
