@@ -3,7 +3,7 @@ FLOW_BUILD = build/flow
 PLATFORM_OUT = $(FLOW_BUILD)/platform/ihp-sg13g2
 TIME = /usr/bin/time -a -o $(dir $@)runtimes.txt -f "$(notdir $@) %e s %M KB"
 
-.PHONY: platform part-synth part-floorplan part-place top-synth check-floorplan
+.PHONY: platform part-synth part-floorplan part-place part-cts part-route part-final top-synth check-floorplan
 
 # PLATFORM
 platform: $(PLATFORM_OUT)/config.mk
@@ -50,11 +50,38 @@ $(PART_BUILD)/2_4_grid.odb: flow/rake_part/grid.tcl $(PART_BUILD)/2_3_scan.odb $
 $(PART_BUILD)/3_1_global_place.odb: flow/rake_part/global_place.tcl $(PART_BUILD)/2_4_grid.odb $(PART_COMMON)
 	$(PART_STAGE)
 
-$(PART_BUILD)/3_2_repair.odb: flow/rake_part/repair.tcl $(PART_BUILD)/3_1_global_place.odb $(PART_COMMON)
+$(PART_BUILD)/3_2_stitch.odb: flow/rake_part/stitch.tcl $(PART_BUILD)/3_1_global_place.odb $(PART_COMMON)
 	$(PART_STAGE)
 
-$(PART_BUILD)/3_place.odb: flow/rake_part/detail_place.tcl $(PART_BUILD)/3_2_repair.odb $(PART_COMMON)
+$(PART_BUILD)/3_3_repair.odb: flow/rake_part/repair.tcl $(PART_BUILD)/3_2_stitch.odb $(PART_COMMON)
 	$(PART_STAGE)
+
+$(PART_BUILD)/3_place.odb: flow/rake_part/detail_place.tcl $(PART_BUILD)/3_3_repair.odb $(PART_COMMON)
+	$(PART_STAGE)
+
+# PARTITION CLOCK TREE AND ROUTING
+part-cts: $(PART_BUILD)/4_cts.odb
+
+$(PART_BUILD)/4_cts.odb: flow/rake_part/cts.tcl $(PART_BUILD)/3_place.odb $(PART_COMMON)
+	$(PART_STAGE)
+
+part-route: $(PART_BUILD)/5_2_route.odb
+
+$(PART_BUILD)/5_1_grt.odb: flow/rake_part/global_route.tcl $(PART_BUILD)/4_cts.odb $(PART_COMMON)
+	$(PART_STAGE)
+
+$(PART_BUILD)/5_2_route.odb: flow/rake_part/detail_route.tcl $(PART_BUILD)/5_1_grt.odb $(PART_COMMON)
+	$(PART_STAGE)
+
+# PARTITION DATABASE AND GDS
+part-final: $(PART_BUILD)/6_final.gds
+
+$(PART_BUILD)/6_final.odb: flow/rake_part/final.tcl $(PART_BUILD)/5_2_route.odb $(PART_COMMON)
+	$(PART_STAGE)
+
+$(PART_BUILD)/6_final.gds: $(PART_BUILD)/6_final.odb
+	$(TIME) $(PART_ORFS) do-gds > $(PART_BUILD)/6_gds.log 2>&1 || { tail -20 $(PART_BUILD)/6_gds.log; exit 1; }
+	cp $(PART_BUILD)/orfs/results/ihp-sg13g2/rake_part/base/6_final.gds $@
 
 # FLOORPLAN CHECK
 check-floorplan: $(PART_BUILD)/3_place.odb

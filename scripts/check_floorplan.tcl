@@ -340,7 +340,8 @@ verdict scan_flops [expr {$scan_flops > 0 && ![llength $plain] && $open_enables 
   "$scan_flops scan flops, [llength $plain] plain flops [lrange $plain 0 2], $open_enables with an open scan enable"
 verdict clock_gates [expr {$gates > 0 && $loose_gates == 0}] "$gates clock gates, $loose_gates not marked do not touch"
 
-# Each chain runs from scan_in[k] through scan data pins to scan_out[k], through buffers where repair put them.
+# Each chain runs from scan_in[k] through scan data pins to scan_out[k], through the buffers and delay cells
+# that repair puts on its links. Inverters and other gates on a flop's output are functional logic.
 proc next_flops {net} {
   set found {}
   set ends {}
@@ -352,7 +353,7 @@ proc next_flops {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SCD"} {
       lappend found $inst
-    } elseif {[llength [lsearch -all [lmap one [$inst getITerms] {$one isInputSignal}] 1]] == 1} {
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dly* [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lassign [next_flops [$out getNet]] more more_ends
@@ -363,7 +364,7 @@ proc next_flops {net} {
     }
   }
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
       lappend ends [$bterm getName]
     }
   }
@@ -399,6 +400,36 @@ if {$stitched == 0} {
     }
   }
   verdict scan_chains [expr {$complete == $scan_chains}] "$complete of $scan_chains chains run from scan_in to scan_out, lengths $lengths, $stitched flops stitched of $scan_flops"
+
+  # A synchroniser's first stage may be metastable, so no scan_out may follow it alone.
+  set bad_ends {}
+  for {set k 0} {$k < $scan_chains} {incr k} {
+    set net [[$block findBTerm "scan_out\[$k\]"] getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm SCD] ne "NULL"} {
+        break
+      }
+      set net ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net eq ""} {
+        break
+      }
+    }
+    if {$driver ne "" && [string first {u_sync/stage\[0\]} [$driver getName]] >= 0} {
+      lappend bad_ends "scan_out\[$k\] after [$driver getName]"
+    }
+  }
+  verdict scan_chain_ends [expr {![llength $bad_ends]}] "[llength $bad_ends] chains end on a synchroniser's first stage $bad_ends"
 }
 
 puts "check_floorplan: $failures failures in $folder"

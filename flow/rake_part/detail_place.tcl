@@ -1,7 +1,7 @@
 source $::env(RAKE_ROOT)/flow/common/load.tcl
 source flow/rake_part/settings.tcl
 
-open_stage build/flow/rake_part/3_2_repair.odb flow/sdc/rake_part.sdc
+open_stage build/flow/rake_part/3_3_repair.odb flow/sdc/rake_part.sdc
 set_routing_layers -signal [join $signal_layers -]
 
 detailed_placement

@@ -24,7 +24,7 @@ set pin_groups {
   {samp_valid samp_frame samp_data[*]}
   {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_ack cfg_err cfg_rdata[*]}
   {sir_valid sir_user[*] sir_signal[*] sir_interf[*]}
-  {tfs_valid tfs_user[*] tfs_index[*] tfs_data[*]}
+  {tfs_valid tfs_user[*] tfs_index[*] tfs_data[*] tfs_drop}
   {rel_valid rel_user[*]}
   {sym_valid sym_ready sym_last sym_user[*] sym_data[*]}
   {scan_en test_mode scan_in[*] scan_out[*]}
@@ -33,6 +33,7 @@ set pin_group_gap 8
 
 # SCAN
 set scan_chains 4
+set scan_strip_height 40.0
 
 # GRID
 set rail_width 0.44
@@ -51,3 +52,22 @@ set signal_layers {Metal2 Metal5}
 # PLACEMENT
 set place_density 0.62
 set layer_adjustment 0.3
+
+# CLOCK TREE
+set clock_layers {Metal3 Metal5}
+set clock_wire_layer Metal4
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set setup_margin 0.05
+set hold_margin 0.05
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_iterations 64
+set antenna_rounds 3
+set clock_fanout 8
+set clock_split_buffer sg13g2_buf_8
+set route_threads 8

@@ -1,0 +1,29 @@
+source $::env(RAKE_ROOT)/flow/common/load.tcl
+source flow/rake_part/settings.tcl
+
+set ::clock_tree_built 1
+open_stage build/flow/rake_part/5_1_grt.odb flow/sdc/rake_part.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+read_guides build/flow/rake_part/5_1_grt.guide
+set_thread_count $route_threads
+
+# ROUTE
+set route_args [list \
+  -output_drc build/flow/rake_part/5_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# Each repair reroutes the touched nets, so it runs while violations remain, a few times at most.
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file build/flow/rake_part/5_2_antennas.rpt
+
+if {![design_is_routed]} {
+  error "detail_route: unrouted nets remain"
+}
+report_design_area
+
+write_db build/flow/rake_part/5_2_route.odb

@@ -1,0 +1,38 @@
+source $::env(RAKE_ROOT)/flow/common/load.tcl
+source flow/rake_part/settings.tcl
+
+set ::clock_tree_built 1
+open_stage build/flow/rake_part/5_2_route.odb flow/sdc/rake_part.sdc
+set_propagated_clock [all_clocks]
+
+# SUPPLIES
+# Fill cells came after the last connection, so their rails join the nets here.
+global_connect
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef build/flow/rake_part/6_final.spef
+
+# REPORTS
+set report build/flow/rake_part/6_final.rpt
+set channel [open $report w]
+foreach corner $::env(CORNERS) {
+  puts $channel [format "%-5s setup WNS %7.3f ns TNS %9.3f ns  hold WNS %7.3f ns TNS %9.3f ns" $corner \
+    [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+    [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+}
+puts $channel [format "utilisation %.3f" [utilisation]]
+close $channel
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_skew >> $report
+report_checks -path_delay max -scene slow -format full_clock_expanded >> $report
+report_checks -path_delay min -scene fast -format full_clock_expanded >> $report
+report_design_area
+
+# OUTPUTS
+# The DEF goes where the flow's GDS merge expects it, since its layer file counts LEF paths from there.
+write_db build/flow/rake_part/6_final.odb
+write_verilog build/flow/rake_part/6_final.v
+write_sdc build/flow/rake_part/6_final.sdc
+write_def $::env(RESULTS_DIR)/6_final.def
