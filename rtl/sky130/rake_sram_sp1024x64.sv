@@ -11,11 +11,10 @@ module rake_sram_sp1024x64 (
   logic [31:0] rdata_bank [2][2];
   logic        bank_q;
 
-  // The bank of a read is kept for the cycle in which its data arrives
+  // The bank register loads in every cycle, so it needs no clock gate. Read data is taken only in
+  // the cycle after its read, when the register still holds that read's bank.
   always_ff @(posedge clk) begin
-    if (en) begin
-      bank_q <= addr[9];
-    end
+    bank_q <= addr[9];
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
