@@ -20,17 +20,29 @@ check-early: part-place top-synth
 ci: check-function-part check-function-top part-place check-floorplan check-early
 
 # SIGN-OFF
-signoff-part:
+# Each level is built to GDS first. The partition's views for the top come from its final database.
+signoff-part: part-final
 	signoff run signoff/rake_part.toml -j $(JOBS)
 
-signoff-top: signoff-part
+signoff-top: top-final
 	signoff run signoff/rake_top.toml -j $(JOBS)
 
+# The whole chain from a clean checkout: both levels to GDS, both sign-off runs, the project's own
+# checks on the final netlists and databases, and the sky130 reference with the TPC comparison.
+# Sign-off's verdict does not stop the checks that follow it.
+signoff: part-final top-final
+	-signoff run signoff/rake_part.toml -j $(JOBS) > build/signoff_part.log 2>&1; tail -3 build/signoff_part.log
+	-signoff run signoff/rake_top.toml -j $(JOBS) > build/signoff_top.log 2>&1; tail -3 build/signoff_top.log
+	$(MAKE) --no-print-directory check-own check-own-cases sky130-synth tpc-compare tpc-compare-bad \
+	  TPC_IHP_PART=build/flow/rake_part/6_final.v TPC_IHP_TOP=build/flow/rake_top/6_final.v
+
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/checks build/sky130
 
 include flow/flow.mk
 include flow/top.mk
+include flow/checks.mk
+include flow/sky130.mk
 
 # PICTURES
 build/flow/rake_part/3_place.png: build/flow/rake_part/3_place.odb scripts/layout_picture.sh scripts/layout_picture.py scripts/layout_boxes.tcl

@@ -76,7 +76,14 @@ $(PART_BUILD)/5_2_route.odb: flow/rake_part/detail_route.tcl $(PART_BUILD)/5_1_g
 # PARTITION DATABASE AND GDS
 part-final: $(PART_BUILD)/6_final.gds
 
-$(PART_BUILD)/6_final.odb: flow/rake_part/final.tcl $(PART_BUILD)/5_2_route.odb $(PART_COMMON)
+$(PART_BUILD)/5_3_antennas.odb: flow/rake_part/antennas.tcl $(PART_BUILD)/5_2_route.odb $(PART_COMMON)
+	$(PART_STAGE)
+
+# The last violations that sign-off found on the routed partition are repaired here.
+$(PART_BUILD)/5_4_eco.odb: flow/rake_part/eco.tcl $(PART_BUILD)/5_3_antennas.odb $(PART_COMMON)
+	$(PART_STAGE)
+
+$(PART_BUILD)/6_final.odb: flow/rake_part/final.tcl $(PART_BUILD)/5_4_eco.odb $(PART_COMMON)
 	$(PART_STAGE)
 
 $(PART_BUILD)/6_final.gds: $(PART_BUILD)/6_final.odb

@@ -1,10 +1,11 @@
-.PHONY: top-views top-floorplan top-place
+.PHONY: top-views top-floorplan top-place top-cts top-route top-final
 
 # PARTITION VIEWS
 # Each corner's model is written in an openroad session that loads that corner alone.
 VIEWS_BUILD = $(PART_BUILD)/views
 VIEWS_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rake_part/config.mk WORK_HOME=$(CURDIR)/$(VIEWS_BUILD)/orfs
-VIEWS_COMMON = flow/common/load.tcl flow/rake_top/settings.tcl $(PART_BUILD)/3_place.odb
+export PART_VIEW_SOURCE ?= $(PART_BUILD)/6_final.odb
+VIEWS_COMMON = flow/common/load.tcl flow/rake_top/settings.tcl $(PART_VIEW_SOURCE)
 VIEWS = $(VIEWS_BUILD)/rake_part.lef $(foreach corner,slow typ fast,$(VIEWS_BUILD)/rake_part_$(corner).lib)
 
 top-views: $(VIEWS)
@@ -22,9 +23,10 @@ $(VIEWS_BUILD)/rake_part_%.lib: flow/rake_top/part_timing.tcl flow/sdc/rake_part
 # TOP FLOORPLAN AND PLACEMENT
 TOP_STAGE = $(TIME) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=$(basename $(notdir $@)) > $(basename $@).log 2>&1 \
   || { tail -20 $(basename $@).log; exit 1; }
-TOP_COMMON = flow/common/load.tcl flow/rake_top/load.tcl flow/rake_top/settings.tcl flow/sdc/rake_top.sdc $(VIEWS)
+TOP_COMMON = flow/common/load.tcl flow/rake_top/load.tcl flow/rake_top/settings.tcl flow/rake_top/clock_settings.tcl \
+  flow/sdc/rake_top.sdc $(VIEWS)
 
-top-floorplan: $(TOP_BUILD)/2_3_grid.odb
+top-floorplan: $(TOP_BUILD)/2_4_grid.odb
 
 top-place: $(TOP_BUILD)/3_place.odb
 
@@ -34,14 +36,48 @@ $(TOP_BUILD)/2_1_floorplan.odb: flow/rake_top/floorplan.tcl $(TOP_BUILD)/1_synth
 $(TOP_BUILD)/2_2_pins.odb: flow/rake_top/pins.tcl $(TOP_BUILD)/2_1_floorplan.odb $(TOP_COMMON)
 	$(TOP_STAGE)
 
-$(TOP_BUILD)/2_3_grid.odb: flow/rake_top/grid.tcl $(TOP_BUILD)/2_2_pins.odb $(TOP_COMMON)
+$(TOP_BUILD)/2_3_scan.odb: flow/rake_top/scan.tcl $(TOP_BUILD)/2_2_pins.odb $(TOP_COMMON)
 	$(TOP_STAGE)
 
-$(TOP_BUILD)/3_1_global_place.odb: flow/rake_top/global_place.tcl $(TOP_BUILD)/2_3_grid.odb $(TOP_COMMON)
+$(TOP_BUILD)/2_4_grid.odb: flow/rake_top/grid.tcl $(TOP_BUILD)/2_3_scan.odb $(TOP_COMMON)
 	$(TOP_STAGE)
 
-$(TOP_BUILD)/3_2_repair.odb: flow/rake_top/repair.tcl $(TOP_BUILD)/3_1_global_place.odb $(TOP_COMMON)
+$(TOP_BUILD)/3_1_global_place.odb: flow/rake_top/global_place.tcl $(TOP_BUILD)/2_4_grid.odb $(TOP_COMMON)
 	$(TOP_STAGE)
 
-$(TOP_BUILD)/3_place.odb: flow/rake_top/detail_place.tcl $(TOP_BUILD)/3_2_repair.odb $(TOP_COMMON)
+$(TOP_BUILD)/3_2_stitch.odb: flow/rake_top/stitch.tcl $(TOP_BUILD)/3_1_global_place.odb $(TOP_COMMON)
 	$(TOP_STAGE)
+
+$(TOP_BUILD)/3_3_repair.odb: flow/rake_top/repair.tcl $(TOP_BUILD)/3_2_stitch.odb $(TOP_COMMON)
+	$(TOP_STAGE)
+
+$(TOP_BUILD)/3_place.odb: flow/rake_top/detail_place.tcl $(TOP_BUILD)/3_3_repair.odb $(TOP_COMMON)
+	$(TOP_STAGE)
+
+# TOP CLOCK TREE AND ROUTING
+top-cts: $(TOP_BUILD)/4_cts.odb
+
+$(TOP_BUILD)/4_cts.odb: flow/rake_top/cts.tcl $(TOP_BUILD)/3_place.odb $(TOP_COMMON)
+	$(TOP_STAGE)
+
+top-route: $(TOP_BUILD)/5_3_antennas.odb
+
+$(TOP_BUILD)/5_1_grt.odb: flow/rake_top/global_route.tcl $(TOP_BUILD)/4_cts.odb $(TOP_COMMON)
+	$(TOP_STAGE)
+
+$(TOP_BUILD)/5_2_route.odb: flow/rake_top/detail_route.tcl $(TOP_BUILD)/5_1_grt.odb $(TOP_COMMON)
+	$(TOP_STAGE)
+
+$(TOP_BUILD)/5_3_antennas.odb: flow/rake_top/antennas.tcl $(TOP_BUILD)/5_2_route.odb $(TOP_COMMON)
+	$(TOP_STAGE)
+
+# TOP DATABASE AND GDS
+# The partition's GDS is merged in as a macro.
+top-final: $(TOP_BUILD)/6_final.gds
+
+$(TOP_BUILD)/6_final.odb: flow/rake_top/final.tcl $(TOP_BUILD)/5_3_antennas.odb $(TOP_COMMON)
+	$(TOP_STAGE)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(PART_BUILD)/6_final.gds
+	$(TIME) $(TOP_ORFS) do-gds > $(TOP_BUILD)/6_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/6_gds.log; exit 1; }
+	cp $(TOP_BUILD)/orfs/results/ihp-sg13g2/rake_top/base/6_final.gds $@

@@ -13,17 +13,10 @@ set route_args [list \
   -output_drc build/flow/rake_part/5_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 detailed_route {*}$route_args
 
-# ANTENNAS
-# Each repair reroutes the touched nets, so it runs while violations remain, a few times at most.
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file build/flow/rake_part/5_2_antennas.rpt
-
 if {![design_is_routed]} {
   error "detail_route: unrouted nets remain"
 }
+check_antennas -report_file build/flow/rake_part/5_2_antennas.rpt
 report_design_area
 
 write_db build/flow/rake_part/5_2_route.odb

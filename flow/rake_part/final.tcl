@@ -2,17 +2,27 @@ source $::env(RAKE_ROOT)/flow/common/load.tcl
 source flow/rake_part/settings.tcl
 
 set ::clock_tree_built 1
-open_stage build/flow/rake_part/5_2_route.odb flow/sdc/rake_part.sdc
+open_stage build/flow/rake_part/5_4_eco.odb flow/sdc/rake_part.sdc
 set_propagated_clock [all_clocks]
 
 # SUPPLIES
 # Fill cells came after the last connection, so their rails join the nets here.
 global_connect
 
+# OUTPUTS
+# They are written before extraction, which drops the router's patches from the wires. The DEF goes
+# where the flow's GDS merge expects it, since its layer file counts LEF paths from there.
+write_db build/flow/rake_part/6_final.odb
+write_verilog build/flow/rake_part/6_final.v
+write_sdc build/flow/rake_part/6_final.sdc
+write_def $::env(RESULTS_DIR)/6_final.def
+
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef build/flow/rake_part/6_final.spef
+# The timer takes extracted values only through a SPEF.
+read_spef build/flow/rake_part/6_final.spef
 
 # REPORTS
 set report build/flow/rake_part/6_final.rpt
@@ -29,10 +39,3 @@ report_clock_skew >> $report
 report_checks -path_delay max -scene slow -format full_clock_expanded >> $report
 report_checks -path_delay min -scene fast -format full_clock_expanded >> $report
 report_design_area
-
-# OUTPUTS
-# The DEF goes where the flow's GDS merge expects it, since its layer file counts LEF paths from there.
-write_db build/flow/rake_part/6_final.odb
-write_verilog build/flow/rake_part/6_final.v
-write_sdc build/flow/rake_part/6_final.sdc
-write_def $::env(RESULTS_DIR)/6_final.def

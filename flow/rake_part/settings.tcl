@@ -71,3 +71,14 @@ set antenna_rounds 3
 set clock_fanout 8
 set clock_split_buffer sg13g2_buf_8
 set route_threads 8
+
+# ECO
+set eco_port_buffer sg13g2_buf_2
+set eco_macro_pin_capacitance 0.060
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_max_slew 1.0
+set eco_late_capacitance 1.12
+set eco_early_capacitance 0.88
+set eco_clock_load 90.0
+set eco_clock_buffer sg13g2_buf_16

@@ -22,6 +22,9 @@ export SYNTH_CANONICALIZE_TCL = $(RAKE_ROOT)/flow/rake_top/canonicalize.tcl
 
 # MACROS
 # The SRAMs lie inside rake_part, but slang reads their cells before it leaves the block empty.
+# The partition's abstract and GDS serve the GDS merge.
+export ADDITIONAL_LEFS = $(RAKE_ROOT)/build/flow/rake_part/views/rake_part.lef
+export ADDITIONAL_GDS = $(RAKE_ROOT)/build/flow/rake_part/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_SLOW_LIBS)
 export ADDITIONAL_FAST_LIBS = $(SRAM_FAST_LIBS)
 export ADDITIONAL_TYP_LIBS = $(SRAM_TYP_LIBS)

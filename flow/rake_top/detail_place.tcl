@@ -1,6 +1,6 @@
 source $::env(RAKE_ROOT)/flow/rake_top/load.tcl
 
-open_stage build/flow/rake_top/3_2_repair.odb flow/sdc/rake_top.sdc
+open_stage build/flow/rake_top/3_3_repair.odb flow/sdc/rake_top.sdc
 set_routing_layers -signal [join $signal_layers -]
 
 detailed_placement

@@ -21,7 +21,7 @@ set partition_height [expr {[$master getHeight] / double($dbu)}]
 set array_left [expr {$core_margin_x + $west_band + $partition_halo_x}]
 set array_bottom [expr {$core_margin_y + $south_band + $partition_halo_y}]
 set array_width [expr {2 * $partition_width + $channel_width}]
-set array_height [expr {2 * $partition_height + $channel_width}]
+set array_height [expr {2 * $partition_height + $channel_height}]
 set die_width [expr {$array_left + $array_width + $partition_halo_x + $east_band + $core_margin_x}]
 set die_height [expr {$array_bottom + $array_height + $partition_halo_y + $north_band + $core_margin_y}]
 
@@ -43,7 +43,7 @@ set block [ord::get_db_block]
 foreach {name place} $partition_places {
   lassign $place column row orientation
   set x [expr {$array_left + $column * ($partition_width + $channel_width)}]
-  set y [expr {$array_bottom + $row * ($partition_height + $channel_width)}]
+  set y [expr {$array_bottom + $row * ($partition_height + $channel_height)}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   [$block findInst $name] setPlacementStatus FIRM
 }
@@ -82,47 +82,13 @@ foreach {name place} $partition_places {
 cut_rows -halo_width_x $partition_halo_x -halo_width_y $partition_halo_y
 
 # CHANNELS
-# They carry signals only, so no row may cross them. cut_rows leaves the rows across the horizontal
-# channel whole, and they are cut back to the band edges here. A placement blockage would serve as
-# well for legalisation, but global placement with regions counts its area into every region and
-# diverges (GPL-0305).
+# Rows stay in both channels, between the partitions' halos, for the repeaters of the nets that cross
+# them and for the clock trunk. No unit is placed there. The channels become regions only after
+# global placement, which diverges on a region without cells (GPL-0304).
 set channel_bottom [expr {$array_bottom + $partition_height}]
-set channel_top [expr {$channel_bottom + $channel_width}]
+set channel_top [expr {$channel_bottom + $channel_height}]
 set array_right [expr {$array_left + $array_width}]
 set array_top [expr {$array_bottom + $array_height}]
-set channels [list \
-  [list $channel_left $array_bottom $channel_right $array_top] \
-  [list $array_left $channel_bottom $array_right $channel_top]]
-
-foreach channel $channels {
-  lassign $channel x0 y0 x1 y1
-  set x0 [expr {round(($x0 - $partition_halo_x) * $dbu)}]
-  set x1 [expr {round(($x1 + $partition_halo_x) * $dbu)}]
-  set y0 [expr {round($y0 * $dbu)}]
-  set y1 [expr {round($y1 * $dbu)}]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
-      continue
-    }
-    set name [$row getName]
-    set site [$row getSite]
-    set orient [$row getOrient]
-    set spacing [$row getSpacing]
-    set left [$box xMin]
-    set right [$box xMax]
-    odb::dbRow_destroy $row
-    set west_sites [expr {($x0 - $left) / $spacing}]
-    if {$west_sites > 0} {
-      odb::dbRow_create $block ${name}_west $site $left [$box yMin] $orient HORIZONTAL $west_sites $spacing
-    }
-    set east_start [expr {$left + (($x1 - $left + $spacing - 1) / $spacing) * $spacing}]
-    set east_sites [expr {($right - $east_start) / $spacing}]
-    if {$east_sites > 0} {
-      odb::dbRow_create $block ${name}_east $site $east_start [$box yMin] $orient HORIZONTAL $east_sites $spacing
-    }
-  }
-}
 
 # BANDS
 # Each band is a region whose group holds the units found by their instance names. Cells that

@@ -1,6 +1,6 @@
 source $::env(RAKE_ROOT)/flow/rake_top/load.tcl
 
-open_stage build/flow/rake_top/2_2_pins.odb flow/sdc/rake_top.sdc
+open_stage build/flow/rake_top/2_3_scan.odb flow/sdc/rake_top.sdc
 
 # SUPPLIES
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -43,7 +43,7 @@ foreach obstruction $held {
 # CONNECTIONS
 # The check stops the stage if a strap, rail or partition supply pin is left unconnected.
 foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file build/flow/rake_top/2_3_grid_$net.rpt
+  check_power_grid -net $net -error_file build/flow/rake_top/2_4_grid_$net.rpt
 }
 
-write_db build/flow/rake_top/2_3_grid.odb
+write_db build/flow/rake_top/2_4_grid.odb

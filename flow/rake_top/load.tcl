@@ -66,6 +66,110 @@ proc band_utilisation {} {
   return [join $lines \n]
 }
 
+# CHANNEL REGIONS
+# Each channel piece between the partitions' halos becomes a region with an empty group, so that
+# join_bands can put repeaters there.
+proc add_channel_regions {} {
+  global partition_halo_x partition_halo_y
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set southwest [[$block findInst u_part0] getBBox]
+  set northeast [[$block findInst u_part3] getBBox]
+  set halo_x [expr {round($partition_halo_x * $dbu)}]
+  set halo_y [expr {round($partition_halo_y * $dbu)}]
+  set west [expr {[$southwest xMin] - $halo_x}]
+  set east [expr {[$northeast xMax] + $halo_x}]
+  set south [expr {[$southwest yMin] - $halo_y}]
+  set north [expr {[$northeast yMax] + $halo_y}]
+  set left [expr {[$southwest xMax] + $halo_x}]
+  set right [expr {[$northeast xMin] - $halo_x}]
+  set bottom [expr {[$southwest yMax] + $halo_y}]
+  set top [expr {[$northeast yMin] - $halo_y}]
+  set boxes [dict create \
+    channel_south [list $left $south $right $bottom] \
+    channel_middle [list $west $bottom $east $top] \
+    channel_north [list $left $top $right $north]]
+  dict for {name box} $boxes {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    odb::dbGroup_create $region $name
+  }
+}
+
+# CHANNEL CROSSINGS
+# The global router detours only a little beyond a net's bounding box, and over the partitions it
+# finds no horizontal track. A net between the west and east sides whose pins all lie beside the
+# partitions therefore gets a buffer at each mouth of the horizontal channel: the driver's side
+# reaches the near one along its band, the two are joined along the channel, and the far one drives
+# the far loads along theirs. Repair's repeaters then fall on those legs and stay in their region.
+proc steer_crossing_nets {buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set channel [lindex [[$block findRegion channel_middle] getBoundaries] 0]
+  set group [$block findGroup channel_middle]
+  set middle_x [expr {([$channel xMin] + [$channel xMax]) / 2}]
+  set middle_y [expr {([$channel yMin] + [$channel yMax]) / 2 - [$master getHeight] / 2}]
+  set mouths [list [expr {[$channel xMin] + 2 * [$master getWidth]}] [expr {[$channel xMax] - 3 * [$master getWidth]}]]
+  set south_edge [[lindex [[$block findRegion south] getBoundaries] 0] yMax]
+  set north_edge [[lindex [[$block findRegion north] getBoundaries] 0] yMin]
+  set steered 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set outside 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$y < $south_edge || $y > $north_edge} {
+        set outside 1
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [list $iterm $x]
+      } else {
+        lappend loads [list $iterm $x]
+      }
+    }
+    if {$outside || $driver eq ""} {
+      continue
+    }
+    set west [expr {[lindex $driver 1] < $middle_x}]
+    set far {}
+    foreach load $loads {
+      if {([lindex $load 1] < $middle_x) != $west} {
+        lappend far [lindex $load 0]
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set near_x [lindex $mouths [expr {!$west}]]
+    set far_x [lindex $mouths $west]
+    set name "channel_steer_$steered"
+    set near [odb::dbInst_create $block $master "${name}_near"]
+    set across [odb::dbNet_create $block "${name}_across"]
+    set beyond [odb::dbInst_create $block $master "${name}_far"]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$near findITerm A] connect $net
+    [$near findITerm X] connect $across
+    [$beyond findITerm A] connect $across
+    [$beyond findITerm X] connect $branch
+    foreach {inst x} [list $near $near_x $beyond $far_x] {
+      $inst setLocation $x $middle_y
+      $inst setPlacementStatus PLACED
+      $group addInst $inst
+    }
+    incr steered
+  }
+  puts "steer_crossing_nets: $steered nets cross the die through the horizontal channel"
+}
+
 # BAND MEMBERSHIP
 # Repair places its buffers on the nets' straight paths, often over a partition or a channel, where
 # no row lies. A cell outside the groups that drives several loads sits near their centre already,

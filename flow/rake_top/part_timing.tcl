@@ -18,6 +18,16 @@ puts -nonewline $channel $constraints
 close $channel
 puts "part_timing: $dropped set_driving_cell lines dropped into $sdc"
 
+# A routed partition is timed with its tree and extracted wires, a placed one with estimates.
+set part_spef [file rootname $part_database].spef
+if {[file exists $part_spef]} {
+  set ::clock_tree_built 1
+}
 open_stage $part_database $sdc
-estimate_parasitics -placement
+if {[file exists $part_spef]} {
+  set_propagated_clock [all_clocks]
+  read_spef $part_spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -scene $corner -library_name rake_part_$corner -cell_name rake_part $part_views/rake_part_$corner.lib

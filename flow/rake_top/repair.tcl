@@ -1,7 +1,11 @@
 source $::env(RAKE_ROOT)/flow/rake_top/load.tcl
 
-open_stage build/flow/rake_top/3_1_global_place.odb flow/sdc/rake_top.sdc
+open_stage build/flow/rake_top/3_2_stitch.odb flow/sdc/rake_top.sdc
 set_routing_layers -signal [join $signal_layers -]
+
+# CROSSINGS
+steer_crossing_nets $steer_buffer
+global_connect
 estimate_parasitics -placement
 
 # ELECTRICAL
@@ -21,4 +25,4 @@ estimate_parasitics -placement
 repair_timing -setup -sequence "sizeup,swap" -repair_tns 100
 
 puts [band_utilisation]
-write_db build/flow/rake_top/3_2_repair.odb
+write_db build/flow/rake_top/3_3_repair.odb

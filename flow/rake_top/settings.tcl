@@ -1,20 +1,27 @@
 # PARTITION VIEWS
-set part_database build/flow/rake_part/3_place.odb
+# The routed partition serves by default. An early top run may take the placed one instead.
+set part_database build/flow/rake_part/6_final.odb
+if {[info exists ::env(PART_VIEW_SOURCE)]} {
+  set part_database $::env(PART_VIEW_SOURCE)
+}
 set part_views build/flow/rake_part/views
 set part_obstructed_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # OUTLINE
 # Band depths count rows only, without the halo at the partitions. The north band holds its cells
-# at about 50% before repair, and no band passes 55% after it. The west and east bands are wider
-# than their cells need, because the partitions' pin edges and the buses between the south and
-# north bands run along them.
+# at about 50% before repair, and no band passes 55% after it. The west and east bands are far
+# wider than their cells need: the partitions' pin edges and the buses between the south and north
+# bands run along them. At 40 and 60 um their vertical tracks overflowed in global routing, and so
+# did the south band's horizontal tracks under the register bus at 37.8 um.
 set core_margin_x 10.08
 set core_margin_y 7.56
-set west_band 40.32
-set east_band 60.48
+set west_band 181.44
+set east_band 201.6
 set north_band 219.24
-set south_band 37.8
+set south_band 75.6
 set channel_width 40.0
+# Macros snap to the 0.42 um grid in y, so the horizontal channel takes the largest multiple under 40 um.
+set channel_height 39.9
 set partition_halo_x 10.08
 set partition_halo_y 7.56
 set aspect_range {1.0 1.3}
@@ -68,8 +75,22 @@ set top_strap_pitch 75.6
 set top_strap_offset 20.0
 
 # ROUTING LAYERS
-set signal_layers {Metal1 TopMetal1}
+# Signals may use TopMetal1 over the partitions, between their supply straps.
+set signal_layers {Metal2 TopMetal1}
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # PLACEMENT
 set place_density 0.6
 set layer_adjustment 0.3
+
+# REPAIR
+set steer_buffer sg13g2_buf_8
+set setup_margin 0.05
+set hold_margin 0.05
+
+# ROUTING
+set antenna_cell sg13g2_antennanp
+# The first pass caps the router, so a crowded top ends with its violations listed rather than running on.
+set route_iterations 10
+set antenna_rounds 1
+set route_threads 8
