@@ -18,8 +18,8 @@ module rake_tb;
   real  period_ns = 10.016;
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
   bit   running = 1'b1;
   real  core_release_ns = 0.0;
 
@@ -1430,7 +1430,12 @@ module rake_tb;
       dropped_edge[u] = -1;
     end
 
-    #100.3;
+    // Both resets fall 1 ns in, before the first clock edge, so that every asynchronous clear sees an
+    // edge whatever state the registers start in.
+    #1.0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #99.3;
     rst_n = 1'b1;
     #13.9;
     presetn = 1'b1;
