@@ -49,28 +49,38 @@ detailed_placement
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file build/flow/rake_top/5_1_congestion.rpt -verbose
+# The partitions leave no horizontal track over them, so some overflow stays whatever the iterations.
+# The first pass stops the router early and lets detailed routing settle what it can.
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file build/flow/rake_top/5_1_congestion.rpt -verbose
 
 # REPAIR
-estimate_parasitics -global_routing
-repair_design
-join_bands
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/rake_top/5_1_congestion_design.rpt
+# Repair after global routing needs an incremental reroute, and with the overflow that stays over the
+# partitions that reroute ran for more than 15 minutes without ending. The first pass therefore keeps
+# the repairs of the clock tree stage and goes on to detailed routing.
+if {$route_repair} {
+  estimate_parasitics -global_routing
+  repair_design
+  join_bands
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file build/flow/rake_top/5_1_congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-repair_design
-join_bands
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/rake_top/5_1_congestion_timing.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  repair_design
+  join_bands
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file build/flow/rake_top/5_1_congestion_timing.rpt
+}
 
 # ANTENNAS
-repair_antennas -iterations 3
-check_placement -verbose
+if {$route_repair} {
+  repair_antennas -iterations 3
+  check_placement -verbose
+}
 check_antennas -report_file build/flow/rake_top/5_1_antennas.rpt
 
 # REPORTS

@@ -90,7 +90,10 @@ set hold_margin 0.05
 
 # ROUTING
 set antenna_cell sg13g2_antennanp
-# The first pass caps the router, so a crowded top ends with its violations listed rather than running on.
-set route_iterations 10
-set antenna_rounds 1
+# The first pass caps the router and makes no antenna round, so a crowded top ends with its violations
+# listed rather than running on. The diodes at the partitions' pins stay.
+set route_iterations 6
+set route_congestion_iterations 5
+set route_repair 0
+set antenna_rounds 0
 set route_threads 8

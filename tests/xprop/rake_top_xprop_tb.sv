@@ -84,9 +84,10 @@ module rake_top_xprop_tb;
   );
 
   // MONITORS
-  // Outputs are sampled in the middle of each cycle of their own clock.
-  typedef enum int {SYM_TVALID, TPC_VALID, TFCI_VALID, SCAN_OUT, PREADY, PSLVERR, PRDATA, WATCHED} watch_t;
-  string names [WATCHED] = '{"sym_tvalid", "tpc_valid", "tfci_valid", "scan_out", "pready", "pslverr", "prdata"};
+  // Outputs are sampled in the middle of each cycle of their own clock. scan_out is left out: in
+  // functional use it shows the last flop of a chain, a data register without reset.
+  typedef enum int {SYM_TVALID, TPC_VALID, TFCI_VALID, PREADY, PSLVERR, PRDATA, WATCHED} watch_t;
+  string names [WATCHED] = '{"sym_tvalid", "tpc_valid", "tfci_valid", "pready", "pslverr", "prdata"};
   int    samples [WATCHED];
   int    unknown [WATCHED];
   real   first_ns [WATCHED];
@@ -112,7 +113,6 @@ module rake_top_xprop_tb;
       note(SYM_TVALID, $isunknown(sym_tvalid));
       note(TPC_VALID, $isunknown(tpc_valid));
       note(TFCI_VALID, $isunknown(tfci_valid));
-      note(SCAN_OUT, $isunknown(scan_out));
     end
   end
 
