@@ -101,9 +101,12 @@ are named by their ``+test=`` argument.
        write cut by ``presetn`` at 16 points must take effect wholly or
        not at all)
 
-R4 and the outline part of R6 need routed databases and flat timing, so
-their covering runs belong to the first full pass. Until they have run,
-they stand open in the README.
+The outline part of R6 is covered by the outlines derived in
+:doc:`floorplan` from the frozen RTL (runs 007 and 008). R4 needs flat
+timing across the routed top and the partitions. The top's clock stage
+estimates 4.34 ns of insertion and 0.76 ns of skew over the partitions'
+registers (run 008), but the flat check has not run on routed databases,
+so R4 stands open in the README.
 
 RTL simulation changes every bit of a register at once, so R8's bench
 sequences show the error bit's reset but never a mixture of bits. The

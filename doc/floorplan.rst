@@ -48,13 +48,14 @@ Outline
 
 The width is set by the two symbol buffers of a row: 2 x 784.48 um plus
 the 30 um gap and the 20 um end margins, and the core margins of the
-platform, give 1,650 um. The height follows from the first synthesis of
-the RTL (run 001 in :doc:`../runs/README`): at ``PATHS_PER_USER = 2``
-the cells take 693,908 um2 after the scan swap, so 53% needs 1,309,260 um2
-of core beside the 1,206,435 um2 of macros. With a core 1,639.44 um wide
-this is 406 rows of 3.78 um, a core 1,534.68 um high and a partition of
-1,650 x 1,542.24 um (aspect ratio 1.07). The logic band between the macro
-rows is then about 860 um high.
+platform, give 1,650 um. The height follows from the cell area at 53%
+starting utilisation. At the RTL freeze (run 007) the cells take
+696,018 um2 after the scan swap, beside 1,206,435 um2 of macros. With a
+core 1,639.44 um wide, 53% needs a die 1,544.7 um high. We keep the
+partition at 1,650 x 1,542.24 um (408 rows of 3.78 um, aspect ratio 1.07),
+which starts at 53.2%. Run 001 derived that height from 693,908 um2, and
+the freeze's 0.3% more cells stay inside the floorplan check's tolerance
+of three points.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -85,20 +86,30 @@ cross.
 * The south band holds the APB slave, the clock-domain crossing, the
   registers, the ``cfg_`` bus master and the clock entry.
 
-The die is 3,481.12 x 3,411.76 um (aspect ratio 1.02, run 004). The bands
-are sized from the top's cells at about 50%: 40.32 um west, 60.48 um east,
-219.24 um north (the TFCI store and decoder and the TPC unit) and 37.8 um
-south. Review finding R6 planned an aspect ratio near 1.25, but the
-partitions came out nearly square, and 1.1 would already need about 340 um
-more band at about 30% use. The channels hold no rows, so they carry only
-wires. The top is placed from views of the placed, unrouted partition, so
-its figures are estimates until the partition is routed.
+The die is 3,763.36 x 3,449.46 um (aspect ratio 1.09). The partitions
+leave a vertical channel of 40 um and a horizontal one of 39.9 um, the
+largest multiple of the 0.42 um grid on which the macros snap in y. The
+bands are 181.44 um west, 201.6 um east, 219.24 um north and 75.6 um south
+(rows only). The north band is sized by its cells (about 51% after
+placement). The west, east and south bands are far wider than their cells
+need, because the partitions hide Metal1 to Metal5 and all horizontal
+signal traffic must run through the bands and the horizontal channel. At
+40, 60 and 37.8 um they overflowed in global routing (run 008).
+
+Rows run through both channels, between the partitions' halos, and the
+channels are placement regions with no unit of their own. Repair's
+repeaters and the clock trunk's buffers are placed there. The global
+router detours little beyond a net's bounding box, so a net between the
+west and east sides that runs beside the partitions gets a buffer at each
+mouth of the horizontal channel before repair. Signals route on Metal2 to
+TopMetal1, where TopMetal1 runs vertically over the partitions between
+their supply straps. The top joins the partitions' TopMetal1 supply pins
+with TopMetal2 straps.
 
 Samples for ``u_part1`` and ``u_part3`` and soft symbols from ``u_part0``
 and ``u_part2`` cross the horizontal channel with one register stage, and
 the other branch gets an equal stage, so all four partitions see a sample
-in the same cycle. The top routes signals on Metal1 to TopMetal1 and joins
-the partitions' TopMetal1 supply pins with TopMetal2 straps.
+in the same cycle.
 
 Clocking
 --------

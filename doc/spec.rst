@@ -412,3 +412,13 @@ The handshake is reset as one unit. After its own reset each side waits
 until it sees the other side's handshake signal low before it starts a
 transfer, so a reset of either side alone leaves no stray request or
 acknowledge.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``43f3d31``. The IHP design last changed in
+``c968a52`` (cases R7 and R8 of :doc:`design_review`, and the SIR targets
+moved into the TPC unit), and ``43f3d31`` changed only a sky130 wrapper.
+Both levels' layouts, sign-off runs and the reference synthesis are built
+from this RTL. The outline that 53% starting utilisation gives is derived
+in :doc:`floorplan`.

@@ -111,13 +111,54 @@ database and SPEF with an 80 ps edge at the pin, one corner a session:
 1.307 ns at fast. The spread of 0.759 ns inside the partition alone is over
 the 0.7 ns skew target for all four partitions.
 
-What followed
--------------
+ECO
+---
 
-The ECO stage (``flow/rake_part/eco.tcl``) buffers every port, limits slow
-edges to 1.0 ns and the sample buffer's read data to 60 fF, repairs setup
-on extracted wires scaled to sign-off's slow corner and hold on wires
-scaled to its fast corner, and upsizes the clock buffers of the heaviest
-leaf nets. Its first version rerouted only the nets it touched and stopped
-in detailed routing on wires whose ends no longer met their pins
-(DRT-1010), so it now reroutes the whole partition.
+The ECO stage (``flow/rake_part/eco.tcl``, stage ``5_4_eco`` of
+``a57a0bc``) works on the routed database of the antenna stage:
+
+* buffers every port (20 inputs and 138 outputs),
+* extracts the routed wires, scales their capacitance by 1.12 as sign-off
+  does for the slow corner, reads them back through a SPEF, limits slow
+  edges to 1.0 ns and the sample buffer's read data to 60 fF, and repairs
+  (234 slew and 33 capacitance violations, 160 cells resized, 111
+  buffers),
+* upsizes the leaf buffers of the 10 clock nets that carry over 90 fF,
+* repairs hold on wires scaled by 0.88 (79 endpoints, 78 buffers),
+* reroutes the whole partition and repairs antennas (39 after the
+  reroute, none after one round).
+
+Its first version rerouted only the nets it touched and stopped in detailed
+routing on wires whose ends no longer met their pins (DRT-1010), so it now
+removes every signal wire and routes again (0 violations after the fifth
+iteration). The stage took about 40 minutes.
+
+``signoff run signoff/rake_part.toml --record`` on the database after the
+ECO had reached these checks when this record was written; ``drc``,
+``lvs``, ``gatesim``, ``mutants``, ``rtl``, ``power`` and ``ir`` were
+still running, and their results are not part of this record.
+
+.. table:: Sign-off after the ECO (partial)
+
+   ============ ====== ====================================================================
+   check        result notes
+   ============ ====== ====================================================================
+   slack        pass   42 of 42, every mode and corner
+   routing      pass
+   antenna      pass
+   equiv        pass
+   crossings    pass
+   bench        pass
+   electrical   FAIL   SRAM pins only: 2 inputs over 0.595 ns (worst A_DIN[32], 2.332 ns),
+                       15 outputs over 64 fF (worst A_DOUT[17], 77.5 fF)
+   clocks       FAIL   13 clock pins over 150 ps at typical (worst 250 ps)
+   ============ ====== ====================================================================
+
+The ECO cleared the setup and hold misses, the port buffers and the slow
+edges in the logic. The SRAM pins' limits come from the kit's Liberty,
+which the flow platform's copy does not state, so repair cannot see them;
+the ECO named only the sample buffer's read data. The reroute moved the
+clock-slew misses to other leaves. Both stand in ``signoff/pending``.
+
+Clock insertion behind the partition's ``clk`` pin before the ECO is given
+above; the ECO changed only 10 leaf buffers of the tree.

@@ -15,9 +15,21 @@ record says otherwise. Clocks are ideal until the clock tree is built.
    003   both         59f032b   RTL bench          n/a      n/a      n/a     n/a       n/a   bench 79 s
    004   rake_top     9de503e   detailed placement -0.012   -0.012   not run 208k (GR  n/a   die 11.88 mm2
                                                                              trial)
+   005   both         c968a52   RTL bench          n/a      n/a      n/a     n/a       n/a   bench 94 s
+   006   both         43f3d31   sky130 synthesis   n/a      n/a      n/a     n/a       n/a   134,955 cells
+   007   rake_part    a57a0bc   GDS, sign-off      -0.427   -0.427   -0.006  0         0     0.600 utilisation
+   008   rake_top     f79685b   clock tree         -0.503   -0.503   +0.040  28,751    n/a   die 12.98 mm2
+                                (estimates),                                 (5 GR
+                                routing                                      passes)
+   009   both         f79685b   own checks         n/a      n/a      n/a     n/a       n/a   n/a
    ===== ============ ========= ================== ======== ======== ======= ========= ===== ==================
 
 * :doc:`001_first_synthesis`
 * :doc:`002_partition_placement`
 * :doc:`003_bench_time`
 * :doc:`004_top_placement`
+* :doc:`005_review_cases`
+* :doc:`006_sky130_reference`
+* :doc:`007_partition_first_pass`
+* :doc:`008_top_first_pass`
+* :doc:`009_own_checks`

@@ -8,48 +8,61 @@ identical hardened partitions (`rake_part`, four users each) under a top
 (`rake_top`), with 20 SRAM macros, and it is kept synthesisable on sky130hd
 as the reference.
 
-![Placed partition: five SRAMs in grey, cells coloured by unit](runs/pictures/rake_part_place.png)
+![Routed partition](runs/pictures/rake_part_final.png)
 
-The placed partition (run 002): the four symbol buffers in rows along the
-north and south edges, the sample buffer beside the west pins, and the
-cells of each unit in their own colour.
+The routed partition (run 007): four symbol buffers in rows along the north
+and south edges, the sample buffer beside the west pins, and the logic band
+between them.
 
-The design is **not signed off**. This is the trial netlist: full-size RTL,
-reference model, testbench, constraints and the flow through placement.
+The design is **not signed off**. The RTL is frozen at commit `43f3d31`
+(see the specification's section on the freeze). The partition has been
+taken to GDS by the committed flow, with a whole sign-off run before its
+ECO and a partial one after it. The top is placed, has its scan chains and
+clock tree, and was in detailed routing at this commit; it has had no
+sign-off run. Open items are listed below, in `signoff/pending` and in the
+run records.
 
 ## Targets and results
 
-Figures name the run record in `runs/` and its commit. Timing is at the
-slow corner (1.08 V, 125 C) with 5% OCV and 0.30 ns setup uncertainty,
-clocks still ideal (no tree yet).
+Figures name the run record in `runs/` and its commit. Timing is sign-off's
+unless a row says otherwise: slow corner (1.08 V, 125 C) for setup, fast
+corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, partition placed | 10.016 ns, WNS within about -0.5 ns | WNS +1.184 ns, TNS 0 | 002, `3bfc55e` | met at placement |
-| core clock, top placed | 10.016 ns, WNS within about -0.5 ns | WNS -0.012 ns, TNS -0.012 ns; 252 slew violations | 004, `9de503e` | within 5% at placement, not routable yet |
-| sample interval | 13 cycles | 13 | bench workload, `59f032b` | met |
-| TPC latency | at most 13 cycles | 11 | bench workload, `59f032b` | met |
-| partition size | estimate 17,000 cells | 33,362 (P = 2) | 001, `ca4e1f6` | 96% over, reported |
-| top size | estimate 15,000 cells | 26,039 | 001, `3bfc55e` | 74% over, reported |
-| starting utilisation | 53% | 53.0% at the floorplan | 002, `3bfc55e` | met |
-| partition outline | aspect 1.0 to 1.3 | 1,650 x 1,542.24 um (1.07) | 002, `3bfc55e` | derived |
-| die outline | aspect 1.0 to 1.3, channels at most 40 um | 3,481.12 x 3,411.76 um (1.02), 40 um channels | 004, `9de503e` | inside the range, under the planned 1.25 |
-| bench runs | at most 12, under 40 s together | 4 runs, 79 s | 003, `59f032b` | open |
-| mutants, partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | 003, `59f032b` | met |
-| mutants, top | 85% of 30, 70% of 20 | 24 of 30, 14 of 20 | 003, `59f032b` (CI on a clean checkout) | general draw pending (tb/pending), control met |
-| clock insertion and skew | 5.1 ns, 0.7 ns | not built | | open |
-| static IR drop | 3% per rail (2.0% partition, 1.0% top) | not run | | open |
-| sign-off | SIGNOFF PASS at both levels | not run whole | | open |
+| partition setup and hold | 10.016 ns, slack at least 0 | every mode and corner met after the ECO (42 of 42); before it -0.427 ns setup, -0.006 ns hold | 007, `a57a0bc` | met (sign-off after the ECO, partial run) |
+| partition electrical | Liberty and SDC limits | SRAM pins only: 2 inputs over 0.595 ns, 15 outputs over 64 fF | 007, `a57a0bc` | pending (signoff/pending) |
+| partition clock pins | 150 ps at typical | 13 pins at up to 250 ps | 007, `a57a0bc` | pending (signoff/pending) |
+| partition DRC, LVS, antennas | clean | clean before the ECO (drc, lvs, antenna, routing pass); after it routing and antenna pass, drc and lvs not rerun | 007, `a57a0bc` | met before the ECO |
+| partition whole sign-off | SIGNOFF PASS | FAIL before the ECO: gatesim (bench reset at time 0, since fixed), slack, clocks, electrical, record | 007, `a57a0bc` | open |
+| partition static IR drop | 2.0% | `ir` passes (before the ECO) | 007, `a57a0bc` | met |
+| clock insertion and skew over the four partitions | 5.1 ns, 0.7 ns | 4.336 ns, 0.760 ns (placement estimates of the top, partition's own spread 0.759 ns) | 008, `a57a0bc` | skew over, pending |
+| top | routed, SIGNOFF PASS | placed with scan and its clock tree; global route leaves 28,406 overflow over the partitions; detailed routing was running at this commit; no GDS or sign-off run yet | 008, `a57a0bc` | open |
+| die outline | aspect 1.0 to 1.3, channels at most 40 um | 3,763.36 x 3,449.46 um (1.09), channels 40 and 39.9 um | 008, `a57a0bc` | met |
+| partition outline | 53% starting utilisation, aspect 1.0 to 1.3 | 1,650 x 1,542.24 um (1.07), 53.2% at the floorplan | 007, `a57a0bc` | derived |
+| sample interval | 13 cycles | 13 | bench workload, 005 | met |
+| TPC latency | at most 13 cycles | 11 | bench workload, 005 | met |
+| bench runs | at most 12, under 40 s together | 4 runs, 94 s | 005, `c968a52` | open |
+| coverage | lines and branches 90% | lines 100%, branches 97.7% | 005, `c968a52` | met |
+| mutants, partition | 85% of 30, 70% of 20 | pass | 007, `a57a0bc` | met |
+| mutants, top | 85% of 30, 70% of 20 | 24 of 30, control met | CI, `a57a0bc` | general draw pending (signoff/pending) |
+| size | estimates 17,000 a partition and 15,000 the top | 33,431 a partition, 26,160 the top, 159,884 in all | 006, `43f3d31` | reported |
+| sky130 reference | same RTL, macros and clock-gate cell | 134,955 cells, 68 macros, 120 sdlclkp gates | 006, `43f3d31` | met |
+| IHP against sky130 TPC stream | identical over one slot | 256 words identical over the workload (synthesised netlists) | 006, `43f3d31` | met on synthesised netlists; routed top not run |
+| scan shift | every chain | 4 chains of 1,585 flops in the routed partition pass | 009, `f79685b` | partition met, top not run |
+| four-state run | no unknown control output after reset | all known over 8,000 cycles (top synthesised, partition routed) | 009, `f79685b` | met on those netlists, routed top not run |
+| flat timing across the hierarchy | setup and hold at slow and fast, both modes | not run on routed databases | 009 | open |
 
 ## Documents
 
 - [doc/spec.rst](doc/spec.rst): the specification (processing, timing,
-  word lengths, sizes and margins, resets)
+  word lengths, sizes and margins, resets, RTL freeze)
 - [doc/interface.rst](doc/interface.rst): ports, registers and the outcome
   of colliding requests
-- [doc/floorplan.rst](doc/floorplan.rst): floorplan, clocking and power
-- [doc/design_review.rst](doc/design_review.rst): review findings and the
-  runs that cover them
+- [doc/floorplan.rst](doc/floorplan.rst): floorplan, outlines, clocking and
+  power
+- [doc/design_review.rst](doc/design_review.rst): review findings R1 to R8
+  and the runs that cover them
 - [runs/](runs/): run table and run records
 
 ## Layout of the repository
@@ -61,10 +74,11 @@ clocks still ideal (no tree yet).
 | `model/` | reference model (SystemVerilog classes) |
 | `tb/` | self-checking top-level testbench |
 | `tests/unit/` | unit benches of the partition datapath and the top |
-| `tests/cases/` | the model's self-test and the floorplan check's bad inputs |
-| `flow/` | synthesis configuration, constraints (`flow/sdc`) and Tcl stages |
-| `scripts/` | IHP platform set-up and the floorplan check |
-| `designs/`, `signoff/` | design descriptions and sign-off configurations |
+| `tests/cases/` | bad inputs of the project's own checks, the model's self-test |
+| `tests/gate/`, `tests/xprop/` | benches of the scan shift, the TPC comparison and the four-state run |
+| `flow/` | synthesis configurations, constraints (`flow/sdc`), Tcl stages of both levels, make fragments |
+| `scripts/` | IHP platform set-up, the floorplan check, the own checks, pictures |
+| `designs/`, `signoff/` | design descriptions, sign-off configurations and the open items (`signoff/pending`) |
 
 ## Tools
 
@@ -79,14 +93,23 @@ The test command that CI runs (`.ci/run`) is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
-partition's flow through placement, the floorplan and scan check (with its
-two bad cases, which must fail), and `signoff run --early` at both levels.
-It took 24 minutes on a clean checkout of commit `59f032b` with 15 cores. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the partition's flow through placement with its scan chains
+stitched, the floorplan and scan check (with its four bad cases, which must
+fail), and `signoff run --early` at both levels. Other targets:
 
-    make part-synth part-place check-floorplan   # partition flow stages
-    make top-synth top-views top-place           # top flow stages
-    make build/flow/rake_part/3_place.png        # picture of the placed partition
-    make signoff-part signoff-top                # whole sign-off runs
+    make part-final                      # partition to GDS (build/flow/rake_part/6_final.gds)
+    make top-final                       # top to GDS, partition views from the routed partition
+    make signoff                         # both levels to GDS, both sign-off runs, own checks, sky130 and TPC comparison
+    make check-own check-own-cases       # own checks on the final netlists and databases, and their bad inputs
+    make sky130-synth tpc-compare        # sky130 reference and the IHP against sky130 TPC streams
+
+`make signoff` takes hours and runs outside CI. Its checks after the
+sign-off runs are the project's own: the scan shift through every chain of
+both final netlists, the four-state run of the final netlists, flat timing
+across the hierarchy with clock insertion and skew over all four
+partitions, utilisation and channel widths, the sky130 cell table and the
+TPC stream comparison. Static IR drop is sign-off's own `ir` check, judged
+against the locked 2.0% (partition) and 1.0% (top).
 
 `build/` holds every result and is never committed.
