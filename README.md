@@ -51,6 +51,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | IHP against sky130 TPC stream | identical over one slot | 256 words identical over the workload (synthesised netlists) | 006, `43f3d31` | met on synthesised netlists; routed top not run |
 | scan shift | every chain | 4 chains of 1,585 flops in the routed partition pass | 009, `f79685b` | partition met, top not run |
 | four-state run | no unknown control output after reset | all known over 8,000 cycles (top synthesised, partition routed) | 009, `f79685b` | met on those netlists, routed top not run |
+| utilisation and channels | partition 53% at the floorplan (own check: 50 to 70% later), channels at most 40 um | 53.2% at the floorplan, 0.604 after the ECO; channels 40.00 and 39.90 um | 009, `f79685b` | met |
 | flat timing across the hierarchy | setup and hold at slow and fast, both modes | not run on routed databases | 009 | open |
 
 ## Documents
