@@ -135,8 +135,8 @@ iteration). The stage took about 40 minutes.
 
 ``signoff run signoff/rake_part.toml --record`` on the database after the
 ECO had reached these checks when this record was written; ``drc``,
-``lvs``, ``gatesim``, ``mutants``, ``rtl``, ``power`` and ``ir`` were
-still running, and their results are not part of this record.
+``mutants``, ``rtl``, ``power`` and ``ir`` were still running, and their
+results are not part of this record.
 
 .. table:: Sign-off after the ECO (partial)
 
@@ -149,10 +149,20 @@ still running, and their results are not part of this record.
    equiv        pass
    crossings    pass
    bench        pass
+   lvs          pass   11 of 11
+   gatesim      FAIL   seed 3 only, ``prdata`` at the first edge (see below)
    electrical   FAIL   SRAM pins only: 2 inputs over 0.595 ns (worst A_DIN[32], 2.332 ns),
                        15 outputs over 64 fF (worst A_DOUT[17], 77.5 fF)
    clocks       FAIL   13 clock pins over 150 ps at typical (worst 250 ps)
    ============ ====== ====================================================================
+
+``gatesim`` after the ECO failed in one start (seed 3) only, with ``prdata
+is fe33b33a outside the last cycle of a read`` at the first edge: a
+register cleared through a synchroniser whose output starts low sees no
+reset edge in simulation until its own clock's first edge. The bench now
+judges the APB outputs only after a ``pclk`` edge with ``presetn`` low, and
+the valids only after a ``clk`` edge with ``rst_n`` low; the top's bench
+passes with it (8 of 8). ``gatesim`` has not been run again since.
 
 The ECO cleared the setup and hold misses, the port buffers and the slow
 edges in the logic. The SRAM pins' limits come from the kit's Liberty,

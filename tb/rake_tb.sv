@@ -528,13 +528,18 @@ module rake_tb;
   // Outputs seen at an edge were set by the edge before it. Keep large locals (a frame_t, a queue) out of
   // every function called from here, because Verilator inlines these functions and clears all their
   // locals at every edge.
+  // As for the APB outputs below, the valids are judged only after a clk edge with rst_n low.
+  bit   core_cleared = 1'b0;
+
   always @(posedge clk) begin
     edge_count++;
+    if (!rst_n)
+      core_cleared <= 1'b1;
     if (!finished) begin
       if (samp_valid && rst_n)
         accept_sample();
       if (!rst_n) begin
-        if (sym_tvalid || tpc_valid || tfci_valid)
+        if (core_cleared && (sym_tvalid || tpc_valid || tfci_valid))
           fail("an output valid is high while rst_n is low");
         hold = 1'b0;
       end else begin
@@ -559,8 +564,15 @@ module rake_tb;
   real  apb_setup_ns = 0.0;
   real  apb_answer_ns = 0.0;
 
+  // A register cleared through a synchroniser whose output starts low sees no reset edge in a
+  // simulation until its own clock's first edge, so the APB outputs are judged only after a pclk edge
+  // with presetn low.
+  bit   apb_cleared = 1'b0;
+
   always @(posedge pclk) begin
-    if (!finished) begin
+    if (!presetn)
+      apb_cleared <= 1'b1;
+    if (!finished && apb_cleared) begin
       if (pslverr && !pready)
         fail("pslverr without pready");
       if (prdata != '0 && !(psel && penable && pready && !pwrite))
