@@ -35,6 +35,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | partition clock pins | 150 ps at typical | 13 pins at up to 250 ps | 007, `a57a0bc` | pending (signoff/pending) |
 | partition DRC, LVS, antennas | clean | clean before the ECO (drc, lvs, antenna, routing pass); after it routing and antenna pass, drc and lvs not rerun | 007, `a57a0bc` | met before the ECO |
 | partition whole sign-off | SIGNOFF PASS | FAIL before the ECO: gatesim (bench reset at time 0, since fixed), slack, clocks, electrical, record | 007, `a57a0bc` | open |
+| partition gate-level bench | passes from three random starts and all ones | after the ECO one start failed on `prdata` at the first edge; the bench since judges reset outputs after a clock edge, not rerun | 007, `49ddbc5` | pending |
 | partition static IR drop | 2.0% | `ir` passes (before the ECO) | 007, `a57a0bc` | met |
 | clock insertion and skew over the four partitions | 5.1 ns, 0.7 ns | 4.336 ns, 0.760 ns (placement estimates of the top, partition's own spread 0.759 ns) | 008, `a57a0bc` | skew over, pending |
 | top | routed, SIGNOFF PASS | placed with scan and its clock tree; global route leaves 28,406 overflow over the partitions; detailed routing was running at this commit; no GDS or sign-off run yet | 008, `a57a0bc` | open |
