@@ -135,8 +135,8 @@ iteration). The stage took about 40 minutes.
 
 ``signoff run signoff/rake_part.toml --record`` on the database after the
 ECO had reached these checks when this record was written; ``drc``,
-``mutants``, ``rtl``, ``power`` and ``ir`` were still running, and their
-results are not part of this record.
+``mutants`` and ``rtl`` were still running, and their results are not part
+of this record.
 
 .. table:: Sign-off after the ECO (partial)
 
@@ -150,6 +150,8 @@ results are not part of this record.
    crossings    pass
    bench        pass
    lvs          pass   11 of 11
+   ir           pass   2 of 2
+   power        pass   3 of 3
    gatesim      FAIL   seed 3 only, ``prdata`` at the first edge (see below)
    electrical   FAIL   SRAM pins only: 2 inputs over 0.595 ns (worst A_DIN[32], 2.332 ns),
                        15 outputs over 64 fF (worst A_DOUT[17], 77.5 fF)
