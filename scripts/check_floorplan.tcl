@@ -275,6 +275,27 @@ if {$top > 0} {
   set top_name [[$tech findRoutingLayer $top] getName]
   verdict signal_layer_database [expr {$top_name eq [lindex $signal_stack end]}] "the database routes signals up to $top_name"
 }
+# The strips that the partition leaves to the top lie on a signal layer, inside the core, apart from
+# each other and clear of every macro and its halo, where the SRAM grid's stripes run.
+set strip_faults {}
+set last_top -1e9
+foreach strip [lsort -real -index 0 $top_strips] {
+  lassign $strip bottom top
+  set strip_box [list $core_left $bottom $core_right $top]
+  if {$bottom >= $top || $bottom < $core_bottom || $top > $core_top || $bottom < $last_top} {
+    lappend strip_faults "$bottom-$top out of the core or overlapping"
+  }
+  set last_top $top
+  foreach inst $placed_macros {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set keep_out [list [expr {$x0 - $macro_halo_x}] [expr {$y0 - $macro_halo_y}] [expr {$x1 + $macro_halo_x}] [expr {$y1 + $macro_halo_y}]]
+    if {[overlap $strip_box $keep_out] > 0} {
+      lappend strip_faults "$bottom-$top over [$inst getName]"
+    }
+  }
+}
+verdict top_strips [expr {$top_strip_layer in $signal_stack && [llength $top_strips] > 0 && ![llength $strip_faults]}] \
+  "[llength $top_strips] strips of $top_strip_layer for the top; [llength $strip_faults] faults [lrange $strip_faults 0 3]"
 verdict grid_layer_setting [expr {$sram_strap_layer eq $required_sram_strap_layer && $strap_layer eq $required_strap_layer}] \
   "straps on $strap_layer, SRAM stripes on $sram_strap_layer"
 set strays {}

@@ -6,6 +6,20 @@ open_stage build/flow/rake_part/4_cts.odb flow/sdc/rake_part.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# TOP'S STRIPS
+# Routing obstructions keep the partition's signals out of the strips that the top crosses on. They
+# stay in the database, so every later routing step keeps to them too.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set strip_layer [[$block getTech] findLayer $top_strip_layer]
+foreach strip $top_strips {
+  lassign $strip bottom top
+  odb::dbObstruction_create $block $strip_layer [$die xMin] [expr {round($bottom * $dbu)}] \
+    [$die xMax] [expr {round($top * $dbu)}]
+}
+puts "global_route: [llength $top_strips] strips of $top_strip_layer kept for the top"
+
 # ROUTE
 # Crowding Metal2 slows detailed routing most, so it keeps the largest reserve.
 foreach {layer adjustment} $route_adjustments {

@@ -48,6 +48,13 @@ set sram_strap_pitch 30.0
 # ROUTING LAYERS
 # Metal1 carries the cells' own pins and the rails, so signals route from Metal2.
 set signal_layers {Metal2 Metal5}
+# Horizontal strips of Metal5 left to the top, in the partition's own coordinates (lower and upper y,
+# um). The top's only horizontal layers are Metal3 and Metal5, and it crosses the partitions between
+# its west and east bands. The strips lie in the logic band, clear of the symbol buffer rows and of
+# the sample buffer's grid, and are symmetric about the band's middle, so that mirrored copies give
+# the same heights. The partition's signals keep out of them; its grid's vias stay in them.
+set top_strip_layer Metal5
+set top_strips {{420.0 460.0} {560.0 600.0} {942.24 982.24} {1082.24 1122.24}}
 
 # PLACEMENT
 set place_density 0.62
@@ -82,3 +89,9 @@ set eco_late_capacitance 1.12
 set eco_early_capacitance 0.88
 set eco_clock_load 90.0
 set eco_clock_buffer sg13g2_buf_16
+set eco_clock_slew 0.18
+set eco_clock_early 0.1
+set eco_clock_delay_limit 3
+set eco_clock_delay_buffer sg13g2_buf_4
+set eco_sram_input_slew 0.45
+set eco_sram_input_buffer sg13g2_buf_4
