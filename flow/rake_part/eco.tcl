@@ -31,39 +31,172 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 unset_dont_touch $clock_gates
 buffer_ports -inputs -outputs -buffer_cell $eco_port_buffer
 
-# ELECTRICAL AND TIMING
-# The sample buffer's read data pins allow 64 fF in the kit's Liberty, which the flow's copy does not
-# state. Slow edges are limited well below Liberty's 2.5 ns, since a weak gate on a long wire both
-# nears that limit and costs a nanosecond, which repair_timing does not see on a clock gate's enable.
-foreach pin [get_pins -hierarchical */B_DOUT*] {
-  set_max_capacitance $eco_macro_pin_capacitance $pin
+# CLOCK BALANCE
+# The tree builder balances the branches behind clock gates against the free ones only coarsely: at
+# the clock stage the registers behind some gates arrived 0.2 ns before the rest (runs/010), which
+# alone spread the partition's insertion over the skew target. Each register's clock is traced back
+# through the tree's buffers to the first other cell, a clock gate or the clk port. A gate whose
+# registers arrive on average more than eco_clock_early before the median of all registers gets
+# buffers ahead of its clock pin, one at a time, until it is within half of that.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
 }
+proc clock_groups {} {
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: no database pin for [get_full_name $pin]"
+    }
+    set source [clock_source $iterm]
+    set key [expr {$source eq "" ? "" : [$source getName]}]
+    dict lappend groups $key [get_property $pin arrival_max_rise]
+  }
+  return $groups
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set groups [clock_groups]
+set all [lsort -real [concat {*}[dict values $groups]]]
+set median [lindex $all [expr {[llength $all] / 2}]]
+puts [format "eco: %d register clock pins from %.3f to %.3f ns, median %.3f" [llength $all] [lindex $all 0] [lindex $all end] $median]
+set delay_master [[ord::get_db] findMaster $eco_clock_delay_buffer]
+set delayed 0
+foreach key [dict keys $groups] {
+  if {$key eq ""} {
+    continue
+  }
+  set gate [$block findInst $key]
+  set clock_pin [$gate findITerm CLK]
+  for {set added 0} {$added < $eco_clock_delay_limit} {incr added} {
+    set arrivals [dict get [clock_groups] $key]
+    set early [expr {$median - [mean $arrivals]}]
+    if {($added == 0 && $early < $eco_clock_early) || ($added > 0 && $early < $eco_clock_early / 2.0)} {
+      break
+    }
+    lassign [$clock_pin getAvgXY] found x y
+    set name "eco_clock_delay_$delayed"
+    insert_buffer -buffer_cell $eco_clock_delay_buffer -load_pins [get_pins [$clock_pin getName]] \
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name $name -net_name ${name}_net
+    [$clock_pin getNet] setSigType CLOCK
+    incr delayed
+    puts [format "eco: %s, %d registers %.3f ns early, buffer %d ahead of its clock pin" $key [llength $arrivals] $early [expr {$added + 1}]]
+  }
+}
+set all [lsort -real [concat {*}[dict values [clock_groups]]]]
+puts [format "eco: %d clock delay buffers; registers now from %.3f to %.3f ns" $delayed [lindex $all 0] [lindex $all end]]
+
+# ELECTRICAL AND TIMING
+# The SRAMs' read data pins allow 64 fF in the kit's Liberty, and their inputs a 0.595 ns edge. Both
+# limits stand on the buses there, where the timer does not take them, so the read data pins get
+# their limit here and the inputs are mended after the hold repair below. Slow edges are limited well
+# below Liberty's 2.5 ns, since a weak gate on a long wire both nears that limit and costs a
+# nanosecond, which repair_timing does not see on a clock gate's enable.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+  }
+}
+set sram_outputs 0
+foreach inst $srams {
+  foreach pin [get_pins -filter "direction == output" [$inst getName]/*] {
+    set_max_capacitance $eco_macro_pin_capacitance $pin
+    incr sram_outputs
+  }
+}
+puts "eco: $sram_outputs SRAM outputs limited to $eco_macro_pin_capacitance pF"
 set_max_transition $eco_max_slew [current_design]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -setup_margin $setup_margin
 
 # CLOCK EDGES
 # A leaf buffer that drives a long net leaves its sinks' edges over sign-off's 150 ps at the typical
-# corner. The driver of each clock net that carries more than eco_clock_load goes up to the
-# strongest size. Capacitance is in fF here.
+# corner. Edges are read at the slow corner on the late wires, where they are about 1.4 times the
+# typical ones, and the whole partition is routed again below, so the bound keeps a margin: the
+# driver of each clock net with a sink edge over eco_clock_slew, or with more than eco_clock_load
+# fF, goes up to the strongest buffer. Drivers other than buffers are counted and left.
+proc clock_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [$iterm getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
 set strongest [[ord::get_db] findMaster $eco_clock_buffer]
 set resized 0
+set left {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getTotalCapacitance] < $eco_clock_load} {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  if {[$net getTotalCapacitance] < $eco_clock_load && [clock_sink_slew $net] < $eco_clock_slew} {
     continue
   }
   foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getMaster] ne $strongest} {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend left [$net getName]
+    } elseif {[$inst getMaster] ne $strongest} {
       $inst swapMaster $strongest
       incr resized
     }
   }
 }
-puts "eco: $resized clock buffers resized to $eco_clock_buffer"
+puts "eco: $resized clock buffers resized to $eco_clock_buffer; nets with other drivers left: [llength $left] $left"
 
 extract_scaled $eco_early_capacitance
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+# SRAM INPUT EDGES
+# A hold buffer or a weak driver on a long wire can leave an SRAM input's edge over its limit. Each
+# such pin gets a buffer of its own just outside the macro's halo, on the late wires.
+read_spef build/flow/rake_part/5_4_eco_${eco_late_capacitance}.spef
+set sram_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst $srams {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [string match *CLK* [[$iterm getMTerm] getName]] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$iterm getName]]
+    if {[get_property $pin slew_max] < $eco_sram_input_slew} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - round(($macro_halo_y + 2.0) * $dbu)}]
+    } else {
+      set y [expr {[$box yMax] + round(($macro_halo_y + 2.0) * $dbu)}]
+    }
+    set name "eco_sram_in_$sram_buffers"
+    insert_buffer -buffer_cell $eco_sram_input_buffer -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+    incr sram_buffers
+  }
+}
+puts "eco: $sram_buffers SRAM inputs buffered for their $eco_sram_input_slew ns edge"
 set_dont_touch $clock_gates
 detailed_placement
 
