@@ -6,7 +6,8 @@ VIEWS_BUILD = $(PART_BUILD)/views
 VIEWS_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rake_part/config.mk WORK_HOME=$(CURDIR)/$(VIEWS_BUILD)/orfs
 export PART_VIEW_SOURCE ?= $(PART_BUILD)/6_final.odb
 VIEWS_COMMON = flow/common/load.tcl flow/rake_top/settings.tcl $(PART_VIEW_SOURCE)
-VIEWS = $(VIEWS_BUILD)/rake_part.lef $(foreach corner,slow typ fast,$(VIEWS_BUILD)/rake_part_$(corner).lib)
+VIEWS = $(VIEWS_BUILD)/rake_part.lef $(foreach corner,slow typ fast,$(VIEWS_BUILD)/rake_part_$(corner).lib) \
+  $(foreach corner,slow fast,$(VIEWS_BUILD)/rake_part_insertion_$(corner).txt)
 
 top-views: $(VIEWS)
 
@@ -19,6 +20,12 @@ $(VIEWS_BUILD)/rake_part_%.lib: flow/rake_top/part_timing.tcl flow/sdc/rake_part
 	mkdir -p $(VIEWS_BUILD)
 	$(TIME) $(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=rake_part_$* CORNERS=$* > $(VIEWS_BUILD)/rake_part_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_BUILD)/rake_part_$*.log; exit 1; }
+
+# The registers' insertion behind the clk pin, which the top's tree balances against.
+$(VIEWS_BUILD)/rake_part_insertion_%.txt: flow/rake_top/part_insertion.tcl flow/rake_top/clock_settings.tcl flow/sdc/rake_part.sdc $(VIEWS_COMMON)
+	mkdir -p $(VIEWS_BUILD)
+	$(TIME) $(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=rake_part_insertion_$* CORNERS=$* > $(VIEWS_BUILD)/rake_part_insertion_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_BUILD)/rake_part_insertion_$*.log; exit 1; }
 
 # TOP FLOORPLAN AND PLACEMENT
 TOP_STAGE = $(TIME) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=$(basename $(notdir $@)) > $(basename $@).log 2>&1 \

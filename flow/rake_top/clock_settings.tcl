@@ -31,8 +31,15 @@ set clock_pad_delay 0.1
 set clock_balance_passes 5
 
 # Register insertion behind a partition's clk pin in ns (min, mean, max), as late arrivals in the
-# routed rake_part with its SPEF and a transition of 80 ps at the pin. The SRAMs count.
-set part_insertion {
-  slow {2.056 2.437 2.815}
-  fast {0.959 1.116 1.307}
+# routed rake_part with its SPEF and an edge of clock_pin_edge at the pin, one corner a session. The
+# SRAMs count. flow/rake_top/part_insertion.tcl writes them beside the partition's views.
+set clock_pin_edge 0.08
+set part_insertion {}
+foreach corner {slow fast} {
+  set file $part_views/rake_part_insertion_$corner.txt
+  if {[file exists $file]} {
+    set channel [open $file]
+    dict set part_insertion $corner [string trim [read $channel]]
+    close $channel
+  }
 }

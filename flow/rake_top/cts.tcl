@@ -9,6 +9,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+foreach corner $::env(CORNERS) {
+  if {![dict exists $part_insertion $corner]} {
+    error "cts: no register insertion of the partition at $corner in $part_views"
+  }
+}
 
 # BANDS
 set boxes {}
@@ -490,6 +495,7 @@ proc pad_count_for {iterm shift} {
 
 set_propagated_clock [all_clocks]
 for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+  keep_in_bands
   detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -550,6 +556,7 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
 }
 
 # Every cell of the tree stays where the balance was measured, so repair places around it.
+keep_in_bands
 detailed_placement
 set clock_cells 0
 foreach inst [$block getInsts] {

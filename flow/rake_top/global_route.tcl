@@ -49,15 +49,14 @@ detailed_placement
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# The partitions leave no horizontal track over them, so some overflow stays whatever the iterations.
-# The first pass stops the router early and lets detailed routing settle what it can.
+# Overflow that stays after the congestion iterations is reported and left to detailed routing.
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file build/flow/rake_top/5_1_congestion.rpt -verbose
 
 # REPAIR
-# Repair after global routing needs an incremental reroute, and with the overflow that stays over the
-# partitions that reroute ran for more than 15 minutes without ending. The first pass therefore keeps
-# the repairs of the clock tree stage and goes on to detailed routing.
+# Repair after global routing needs an incremental reroute. Over partitions with no horizontal track
+# that reroute ran for more than 15 minutes without ending (runs/008), so route_repair can skip it
+# and keep the repairs of the clock tree stage.
 if {$route_repair} {
   estimate_parasitics -global_routing
   repair_design

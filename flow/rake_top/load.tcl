@@ -99,21 +99,74 @@ proc add_channel_regions {} {
 
 # CHANNEL CROSSINGS
 # The global router detours only a little beyond a net's bounding box, and over the partitions it
-# finds no horizontal track. A net between the west and east sides whose pins all lie beside the
-# partitions therefore gets a buffer at each mouth of the horizontal channel: the driver's side
-# reaches the near one along its band, the two are joined along the channel, and the far one drives
-# the far loads along theirs. Repair's repeaters then fall on those legs and stay in their region.
+# finds horizontal tracks only in the Metal5 strips that they leave open. A net between the west and
+# east sides whose pins all lie beside the partitions therefore gets a lane: the horizontal channel
+# or one of the strips. A buffer stands at each end of its lane: the driver's side reaches the near
+# one along its band, the two are joined straight along the lane, and the far one drives the far
+# loads along theirs. Repair's repeaters then fall on those legs. Each net takes the nearest lane to
+# its pins that still has room; the channel's two ends lie in the channel, a strip's in the west and
+# east bands.
+
+# The strips in the top's coordinates (dbu, lower and upper y), from the partition's settings and
+# the placed copies in the west column, which the east column repeats.
+proc partition_strips {} {
+  global partition_places
+  set settings [interp create]
+  $settings eval [list source flow/rake_part/settings.tcl]
+  set strips [$settings eval {set top_strips}]
+  interp delete $settings
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lanes {}
+  foreach {name place} $partition_places {
+    lassign $place column row orientation
+    if {$column != 0} {
+      continue
+    }
+    set box [[$block findInst $name] getBBox]
+    foreach strip $strips {
+      lassign $strip bottom top
+      if {$orientation in {MX R180}} {
+        set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+        lassign [list [expr {$height - $top}] [expr {$height - $bottom}]] bottom top
+      }
+      lappend lanes [list [expr {[$box yMin] + round($bottom * $dbu)}] [expr {[$box yMin] + round($top * $dbu)}]]
+    }
+  }
+  return $lanes
+}
+
 proc steer_crossing_nets {buffer_cell} {
+  global lane_nets_channel lane_nets_strip
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
   set channel [lindex [[$block findRegion channel_middle] getBoundaries] 0]
-  set group [$block findGroup channel_middle]
+  set west_band [lindex [[$block findRegion west] getBoundaries] 0]
+  set east_band [lindex [[$block findRegion east] getBoundaries] 0]
   set middle_x [expr {([$channel xMin] + [$channel xMax]) / 2}]
-  set middle_y [expr {([$channel yMin] + [$channel yMax]) / 2 - [$master getHeight] / 2}]
-  set mouths [list [expr {[$channel xMin] + 2 * [$master getWidth]}] [expr {[$channel xMax] - 3 * [$master getWidth]}]]
   set south_edge [[lindex [[$block findRegion south] getBoundaries] 0] yMax]
   set north_edge [[lindex [[$block findRegion north] getBoundaries] 0] yMin]
+
+  # Lanes: name, centre y of the buffers, west and east end x, west and east group, room.
+  set half [expr {[$master getHeight] / 2}]
+  set lanes [list [list channel [expr {([$channel yMin] + [$channel yMax]) / 2 - $half}] \
+    [expr {[$channel xMin] + 2 * [$master getWidth]}] [expr {[$channel xMax] - 3 * [$master getWidth]}] \
+    channel_middle channel_middle $lane_nets_channel]]
+  set index 0
+  foreach strip [partition_strips] {
+    lassign $strip bottom top
+    lappend lanes [list strip_$index [expr {($bottom + $top) / 2 - $half}] \
+      [expr {[$west_band xMax] - 3 * [$master getWidth]}] [expr {[$east_band xMin] + 2 * [$master getWidth]}] \
+      west east $lane_nets_strip]
+    incr index
+  }
+  set room {}
+  foreach lane $lanes {
+    dict set room [lindex $lane 0] [lindex $lane 6]
+  }
+
   set steered 0
+  set used {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} {
       continue
@@ -121,11 +174,13 @@ proc steer_crossing_nets {buffer_cell} {
     set driver ""
     set loads {}
     set outside 0
+    set sum_y 0.0
     foreach iterm [$net getITerms] {
       lassign [$iterm getAvgXY] found x y
       if {$y < $south_edge || $y > $north_edge} {
         set outside 1
       }
+      set sum_y [expr {$sum_y + $y}]
       if {[$iterm isOutputSignal]} {
         set driver [list $iterm $x]
       } else {
@@ -145,13 +200,37 @@ proc steer_crossing_nets {buffer_cell} {
     if {![llength $far]} {
       continue
     }
-    set near_x [lindex $mouths [expr {!$west}]]
-    set far_x [lindex $mouths $west]
-    set name "channel_steer_$steered"
-    set near [odb::dbInst_create $block $master "${name}_near"]
-    set across [odb::dbNet_create $block "${name}_across"]
-    set beyond [odb::dbInst_create $block $master "${name}_far"]
-    set branch [odb::dbNet_create $block "${name}_net"]
+
+    # The nearest lane with room, by the mean height of the net's pins.
+    set mean_y [expr {$sum_y / [llength [$net getITerms]]}]
+    set best ""
+    foreach lane $lanes {
+      lassign $lane name lane_y
+      if {[dict get $room $name] <= 0} {
+        continue
+      }
+      set distance [expr {abs($lane_y - $mean_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $lane]
+      }
+    }
+    if {$best eq ""} {
+      error "steer_crossing_nets: every lane is full at [$net getName]"
+    }
+    lassign [lindex $best 1] name lane_y west_x east_x west_group east_group
+    dict incr room $name -1
+    dict incr used $name
+
+    if {$west} {
+      lassign [list $west_x $west_group $east_x $east_group] near_x near_group far_x far_group
+    } else {
+      lassign [list $east_x $east_group $west_x $west_group] near_x near_group far_x far_group
+    }
+    set tag "channel_steer_$steered"
+    set near [odb::dbInst_create $block $master "${tag}_near"]
+    set across [odb::dbNet_create $block "${tag}_across"]
+    set beyond [odb::dbInst_create $block $master "${tag}_far"]
+    set branch [odb::dbNet_create $block "${tag}_net"]
     foreach iterm $far {
       $iterm disconnect
       $iterm connect $branch
@@ -160,14 +239,14 @@ proc steer_crossing_nets {buffer_cell} {
     [$near findITerm X] connect $across
     [$beyond findITerm A] connect $across
     [$beyond findITerm X] connect $branch
-    foreach {inst x} [list $near $near_x $beyond $far_x] {
-      $inst setLocation $x $middle_y
+    foreach {inst x group} [list $near $near_x $near_group $beyond $far_x $far_group] {
+      $inst setLocation $x $lane_y
       $inst setPlacementStatus PLACED
-      $group addInst $inst
+      [$block findGroup $group] addInst $inst
     }
     incr steered
   }
-  puts "steer_crossing_nets: $steered nets cross the die through the horizontal channel"
+  puts "steer_crossing_nets: $steered nets cross the die, by lane: $used"
 }
 
 # BAND MEMBERSHIP
@@ -209,6 +288,27 @@ proc join_bands {} {
     set pending $waiting
   }
   puts "join_bands: $joined cells joined a band, $moved of them moved into it"
+  keep_in_bands
+}
+
+# A cell that joins a band by its centre can stand partly outside it, and the legaliser then fails
+# on cells beside it (DPL-0017). Every placed cell of a band moves to the nearest point where it lies
+# wholly inside.
+proc keep_in_bands {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach inst [$group getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [place_in_band $inst [list $region]]} {
+        incr moved
+      }
+    }
+  }
+  puts "keep_in_bands: $moved cells moved wholly inside their band"
 }
 
 # The regions a cell may join, or "wait" while its driver is itself unsettled.

@@ -85,15 +85,24 @@ set layer_adjustment 0.3
 
 # REPAIR
 set steer_buffer sg13g2_buf_8
+# Crossing nets a lane takes: the horizontal channel's Metal3 and Metal5 offer about 130 tracks
+# after the adjustments, shared with the clock trunk and the channel's own repeaters, and a strip
+# about 60 on Metal5 between the partition's via pads.
+set lane_nets_channel 40
+set lane_nets_strip 20
 set setup_margin 0.05
 set hold_margin 0.05
 
 # ROUTING
 set antenna_cell sg13g2_antennanp
-# The first pass caps the router and makes no antenna round, so a crowded top ends with its violations
-# listed rather than running on. The diodes at the partitions' pins stay.
-set route_iterations 6
-set route_congestion_iterations 5
-set route_repair 0
-set antenna_rounds 0
+# The partitions leave four strips of Metal5 open for the top's horizontal wires. Without them the
+# first pass capped global routing at five congestion iterations, made no repair after it and left
+# 28,406 overflow over the partitions (runs/008). With them the global router still counts only a
+# fraction of the strips' tracks and of TopMetal1 over the partitions, and 30 congestion iterations
+# did not end its overflow (runs/011), so it stops after 10 and detailed routing, which sees every
+# track, settles the rest.
+set route_iterations 64
+set route_congestion_iterations 10
+set route_repair 1
+set antenna_rounds 3
 set route_threads 8
