@@ -129,7 +129,42 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -se
 # corner. Edges are read at the slow corner on the late wires, where they are about 1.4 times the
 # typical ones, and the whole partition is routed again below, so the bound keeps a margin: the
 # driver of each clock net with a sink edge over eco_clock_slew, or with more than eco_clock_load
-# fF, goes up to the strongest buffer. Drivers other than buffers are counted and left.
+# fF, goes up to the strongest buffer. Where the driver is the strongest buffer already, the loads
+# farther from it than the median go to a copy of it at their centre, fed from the same net, so that
+# both halves keep the tree's depth (runs/010: a flop on a 320 um branch net saw 219 ps). Drivers
+# other than buffers are counted and left.
+proc clone_clock_driver {net driver name} {
+  set block [ord::get_db_block]
+  lassign [[$driver findITerm X] getAvgXY] found dx dy
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+    }
+  }
+  set far [lrange [lsort -real -index 1 $loads] [expr {[llength $loads] / 2}] end]
+  if {[llength $far] < 2} {
+    return 0
+  }
+  set clone [odb::dbInst_create $block [$driver getMaster] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    lassign $load iterm distance x y
+    $iterm disconnect
+    $iterm connect $branch
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $clone setPlacementStatus PLACED
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm X] connect $branch
+  return 1
+}
 proc clock_sink_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -142,6 +177,7 @@ proc clock_sink_slew {net} {
 }
 set strongest [[ord::get_db] findMaster $eco_clock_buffer]
 set resized 0
+set cloned 0
 set left {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -160,13 +196,37 @@ foreach net [$block getNets] {
     } elseif {[$inst getMaster] ne $strongest} {
       $inst swapMaster $strongest
       incr resized
+    } elseif {[clone_clock_driver $net $inst eco_clock_clone_$cloned]} {
+      incr cloned
     }
   }
 }
-puts "eco: $resized clock buffers resized to $eco_clock_buffer; nets with other drivers left: [llength $left] $left"
+puts "eco: $resized clock buffers resized to $eco_clock_buffer, $cloned copied; nets with other drivers left: [llength $left] $left"
 
+# A register far out on a branch net still sees a slow edge after that (runs/010: 272 ps at typical
+# on u_dsp/u_chest/s4_odd, 329 um from its driver). Each register clock pin whose edge stays over
+# eco_clock_sink_slew gets a buffer of its own beside it.
+set sink_buffers 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] < $eco_clock_sink_slew} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set name "eco_clock_sink_$sink_buffers"
+  insert_buffer -buffer_cell $eco_clock_sink_buffer -load_pins $pin \
+    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+    -buffer_name $name -net_name ${name}_net
+  [$iterm getNet] setSigType CLOCK
+  incr sink_buffers
+}
+puts "eco: $sink_buffers register clock pins buffered for their $eco_clock_sink_slew ns edge"
+
+# HOLD
+# The whole partition is routed again after this repair, which moved one fast-corner hold path by
+# 63 ps (runs/010), so the ECO repairs hold with a wider margin than the earlier stages.
 extract_scaled $eco_early_capacitance
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 
 # SRAM INPUT EDGES
 # A hold buffer or a weak driver on a long wire can leave an SRAM input's edge over its limit. Each
@@ -197,6 +257,41 @@ foreach inst $srams {
   }
 }
 puts "eco: $sram_buffers SRAM inputs buffered for their $eco_sram_input_slew ns edge"
+
+# SRAM OUTPUTS
+# The full reroute below lengthened some read data nets past the 64 fF that the first ECOs had
+# repaired them to (runs/010: the sample buffer's B_DOUT at up to 80 fF). A read data pin whose loads
+# spread over more than eco_sram_output_span um gets a buffer just outside the macro's halo, so that
+# the pin drives only that short wire.
+set output_buffers 0
+foreach inst $srams {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set span 0
+    foreach other [$net getITerms] {
+      lassign [$other getAvgXY] found ox oy
+      set span [expr {max($span, abs($ox - $x) + abs($oy - $y))}]
+    }
+    if {$span < $eco_sram_output_span * $dbu} {
+      continue
+    }
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - round(($macro_halo_y + 2.0) * $dbu)}]
+    } else {
+      set y [expr {[$box yMax] + round(($macro_halo_y + 2.0) * $dbu)}]
+    }
+    set name "eco_sram_out_$output_buffers"
+    insert_buffer -buffer_cell $eco_sram_output_buffer -net [get_nets -of_objects [get_pins [$iterm getName]]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+    incr output_buffers
+  }
+}
+puts "eco: $output_buffers SRAM outputs buffered, their loads spread over $eco_sram_output_span um"
 set_dont_touch $clock_gates
 detailed_placement
 

@@ -87,6 +87,7 @@ set eco_cap_margin 10
 set eco_max_slew 1.0
 set eco_late_capacitance 1.12
 set eco_early_capacitance 0.88
+set eco_hold_margin 0.1
 set eco_clock_load 90.0
 set eco_clock_buffer sg13g2_buf_16
 set eco_clock_slew 0.18
@@ -95,3 +96,7 @@ set eco_clock_delay_limit 3
 set eco_clock_delay_buffer sg13g2_buf_4
 set eco_sram_input_slew 0.45
 set eco_sram_input_buffer sg13g2_buf_4
+set eco_sram_output_span 80.0
+set eco_sram_output_buffer sg13g2_buf_4
+set eco_clock_sink_slew 0.15
+set eco_clock_sink_buffer sg13g2_buf_4
