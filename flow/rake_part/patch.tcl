@@ -1,0 +1,133 @@
+source $::env(RAKE_ROOT)/flow/common/load.tcl
+source flow/rake_part/settings.tcl
+
+# PATCH ON THE ROUTED PARTITION
+# The ECO routes the whole partition again after its repairs, and the new wires leave a few pins
+# over their limits that the repairs had met (runs/010: two SRAM data inputs over 0.595 ns and one
+# hold buffer over 300 fF). This stage mends only those: it repairs on the routed wires, moves no
+# cell that it did not add or resize, and routes again only the nets that it touched.
+
+set ::clock_tree_built 1
+open_stage build/flow/rake_part/5_4_eco.odb flow/sdc/rake_part.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_thread_count $route_threads
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The routed wires at sign-off's slow corner, as in the ECO, extracted in a session of their own.
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 flow/rake_part/extract.tcl >@ stdout 2>@ stderr
+read_spef build/flow/rake_part/5_5_patch.spef
+
+# What stands before the patch, to find what it adds or resizes.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+# Buffering cannot reach a do-not-touch load (RSZ-3006), so the clock gates are free while it runs.
+set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+unset_dont_touch $clock_gates
+
+# ELECTRICAL
+# The same limits as the ECO's: every SRAM output at the kit's 64 fF less a margin, slow edges at
+# eco_max_slew, then every SRAM input whose edge exceeds eco_sram_input_slew gets a buffer of its own
+# beside the macro.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+    foreach pin [get_pins -filter "direction == output" [$inst getName]/*] {
+      set_max_capacitance $eco_macro_pin_capacitance $pin
+    }
+  }
+}
+set_max_transition $eco_max_slew [current_design]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+set sram_buffers 0
+foreach inst $srams {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [string match *CLK* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$iterm getName]]
+    if {[get_property $pin slew_max] < $eco_sram_input_slew} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - round(($macro_halo_y + 2.0) * $dbu)}]
+    } else {
+      set y [expr {[$box yMax] + round(($macro_halo_y + 2.0) * $dbu)}]
+    }
+    set name "patch_sram_in_$sram_buffers"
+    insert_buffer -buffer_cell $eco_sram_input_buffer -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+    incr sram_buffers
+  }
+}
+puts "patch: $sram_buffers SRAM inputs buffered for their $eco_sram_input_slew ns edge"
+
+# PLACEMENT
+# Only the added and resized cells may move.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "patch: [llength $changed] cells added or resized"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set_dont_touch $clock_gates
+
+# ROUTING
+# Every net on a changed cell loses its wires and is routed again; the rest keep theirs.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "patch: wires of [dict size $touched] nets removed"
+global_route -end_incremental -congestion_report_file build/flow/rake_part/5_5_congestion.rpt
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+set route_args [list -output_drc build/flow/rake_part/5_5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+  remove_fillers
+  repair_antennas
+  detailed_placement
+  filler_placement $::env(FILL_CELLS)
+  detailed_route {*}$route_args
+}
+check_antennas -report_file build/flow/rake_part/5_5_antennas.rpt
+if {![design_is_routed]} {
+  error "patch: unrouted nets remain"
+}
+
+write_db build/flow/rake_part/5_5_patch.odb
