@@ -43,6 +43,15 @@ core blocked the via stacks from Metal1 to TopMetal1 (PDN-0179), so Metal5
 is used over the SRAMs only. The partition's supply pins are on
 TopMetal1.
 
+Four horizontal strips of Metal5, 40 um each, are kept free of the
+partition's signals for the top (y = 420-460, 560-600, 942.24-982.24 and
+1,082.24-1,122.24 um, symmetric about the logic band's middle so that a
+mirrored copy gives the same heights). They lie in the logic band, clear
+of the symbol buffer rows, the sample buffer and their halos. Only the
+grid's via pads stand in them. The top's horizontal layers are Metal3 and
+Metal5, and without the strips nothing could cross a partition
+horizontally (run 010).
+
 Outline
 ~~~~~~~
 
@@ -100,8 +109,10 @@ Rows run through both channels, between the partitions' halos, and the
 channels are placement regions with no unit of their own. Repair's
 repeaters and the clock trunk's buffers are placed there. The global
 router detours little beyond a net's bounding box, so a net between the
-west and east sides that runs beside the partitions gets a buffer at each
-mouth of the horizontal channel before repair. Signals route on Metal2 to
+west and east sides that runs beside the partitions gets a lane before
+repair: the horizontal channel (40 nets) or one of the eight strips over
+the partitions (20 nets each), the nearest to its pins with room, with a
+buffer at each end of the lane (run 011). Signals route on Metal2 to
 TopMetal1, where TopMetal1 runs vertically over the partitions between
 their supply straps. The top joins the partitions' TopMetal1 supply pins
 with TopMetal2 straps.

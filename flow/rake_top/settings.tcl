@@ -103,6 +103,10 @@ set antenna_cell sg13g2_antennanp
 # track, settles the rest.
 set route_iterations 64
 set route_congestion_iterations 10
-set route_repair 1
-set antenna_rounds 3
+# The incremental reroute after repair had not ended after 65 minutes (runs/011), so the repairs of
+# the clock stage stand.
+set route_repair 0
+# Detailed routing of the top ended at 73 violations that further iterations did not clear, and each
+# antenna round repeats it (runs/011), so one round is made.
+set antenna_rounds 1
 set route_threads 8

@@ -10,17 +10,19 @@ as the reference.
 
 ![Routed partition](runs/pictures/rake_part_final.png)
 
-The routed partition (run 007): four symbol buffers in rows along the north
+The routed partition (run 010): four symbol buffers in rows along the north
 and south edges, the sample buffer beside the west pins, and the logic band
-between them.
+between them, which also holds the four Metal5 strips left to the top.
 
 The design is **not signed off**. The RTL is frozen at commit `43f3d31`
-(see the specification's section on the freeze). The partition has been
-taken to GDS by the committed flow, with a whole sign-off run before its
-ECO and a partial one after it. The top is placed, has its scan chains and
-clock tree, and was in detailed routing at this commit; it has had no
-sign-off run. Open items are listed below, in `signoff/pending` and in the
-run records.
+(see the specification's section on the freeze). The partition is taken to
+GDS by the committed flow (`make part-final`: placement, clock tree,
+routing, an ECO that reroutes the whole partition, and a patch stage on
+the routed database), and its sign-off state is given in the table below
+and in run 010. The top is placed, has its clock tree and has been routed
+(run 011), with global-route overflow and detailed-routing violations
+left and no sign-off run yet. Open items are listed below, in
+`signoff/pending` and in the run records.
 
 ## Targets and results
 
