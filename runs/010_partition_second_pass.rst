@@ -173,5 +173,18 @@ mode)::
     slow  setup WNS   0.513 ns TNS 0.000 ns  hold WNS  0.179 ns
     fast  setup WNS   3.593 ns TNS 0.000 ns  hold WNS -0.005 ns
 
-The scan shift through all four chains of ``6_final.v`` passes
-(``make check-scan-part``: 1,585 cycles a chain, 1,633 bits checked each).
+Own checks on the patched partition: the scan shift through all four
+chains of ``6_final.v`` passes (``make check-scan-part``: 1,585 cycles a
+chain, 1,633 bits checked each), and ``make check-utilisation`` reads
+0.612 (limits 0.50 to 0.70).
+
+Sign-off
+--------
+
+``signoff run signoff/rake_part.toml -j 4 --record`` on the patched
+partition, with the rows of ``signoff/pending`` for electrical, gatesim
+and record taken out beforehand (a run on the same database that still
+listed the electrical row failed on it: ``nothing fails under the pending
+row rake_part:electrical: remove the row``). At this commit the run had passed every check from
+``lock`` to ``power`` (slack 42 of 42, electrical 19 of 19, clocks 10 of 10,
+lvs 11 of 11); ir, gatesim, drc, mutants and rtl were still running.

@@ -96,3 +96,79 @@ hold misses are the ones that the skipped repair would have mended.
 Detailed routing (eight threads) went from 20,311 violations after its
 first iteration to 2,373 after the second and 226 after the fourth, and
 then stayed between 73 and 88 from the eleventh iteration on.
+The router stopped after its 62nd iteration with 70 violations, all
+shorts on TopMetal1 of about 2.2 x 1.6 um, on the partitions' TopMetal1
+supply straps (for example at x = 1,896.22 um over ``u_part1``), which it
+did not clear in the last 50 iterations. Its last iterations took about
+10 minutes each, and an antenna round would repeat them, so this pass
+makes no antenna round (``antenna_rounds 0``): 168 nets break the antenna
+rule in ``5_2_antennas.rpt``. The final stage and the GDS merge with the
+partition's GDS followed.
+
+From ``build/flow/rake_top/6_final.rpt`` (flow's own extraction)::
+
+    slow  setup WNS -0.759 ns TNS -49.622 ns  hold WNS  0.089 ns
+    fast  setup WNS  2.697 ns TNS   0.000 ns  hold WNS -0.047 ns TNS -1.214 ns
+
+.. image:: pictures/rake_top_final.png
+   :width: 600
+
+The routed top: the north band with the TFCI and TPC units, the port
+registers along the west and east bands, the APB side in the south band,
+and lane buffers and repeaters in the channels and at the bands' inner
+edges.
+
+Own checks on the routed top
+----------------------------
+
+Run on ``build/flow/rake_top/6_final.*`` and the patched partition's
+``6_final.*`` (run 010) with the targets of ``flow/checks.mk``:
+
+.. table:: Own checks (routed netlists)
+
+   ====================== ======= ===============================================================
+   target                 result  figures
+   ====================== ======= ===============================================================
+   check-utilisation      pass    partition 0.612; channels 40.00 and 39.90 um
+   check-xprop            pass    every watched control output known over 8,000 cycles after
+                                  reset; the run moved no TPC or TFCI word (NOTE line)
+   check-scan-top         running six chains traced (4 x 6,340, 6,721 and 86 flops, 32,167 in all)
+   check-flat-timing      fail    see below
+   ====================== ======= ===============================================================
+
+Flat timing, one session a mode and corner, both netlists with their
+SPEF files (``build/checks/flat/*.log``):
+
+.. table:: Flat timing (ns)
+
+   ============ ======== ======== ========= ========================
+   session      setup    hold     insertion skew (25,360 flops)
+   ============ ======== ======== ========= ========================
+   func, slow   -1.012   -0.124   4.491     0.623
+   func, fast   +2.773   -0.135   2.248     0.324
+   shift, slow  -8.292   -0.753   4.491     0.623
+   shift, fast  -3.740   -0.556   2.248     0.324
+   ============ ======== ======== ========= ========================
+
+Insertion and skew over the four partitions meet 5.1 and 0.7 ns at both
+corners. Setup in ``func`` misses on the path from the TFCI unit in the
+north band to ``u_apb_core/tfci_last_data`` in the south band (-1.01 ns);
+in ``shift`` the worst paths are the reset synchronisers' constrained
+paths (``u_reset/u_core_state_sync``, -8.29 ns), which in that mode take
+``rst_n`` through the whole reset tree. Hold misses at the sample port
+registers (``u_samp/input_data``, -0.12 ns at slow and -0.14 ns at fast)
+and, in ``shift``, at the reset synchronisers (-0.75 ns). Port-register spreads over 0.3 ns stand in 14 of the
+``func`` items (for example ``u_part0`` ``sir`` inside, 0.379 ns).
+
+What this run left open
+-----------------------
+
+* No sign-off run of the top. Its detailed routing leaves 70 shorts on
+  TopMetal1 at the partitions' supply straps and 168 antenna nets, and its
+  timing misses setup by 0.759 ns and hold by 0.047 ns, since the repair
+  after global routing was skipped.
+* The global router counts a fraction of the strips' and TopMetal1's
+  tracks over the partitions; the cause was not found.
+* The reset tree from the core reset synchroniser misses the partitions'
+  ``rst_n`` setup by 0.5 ns at the clock stage (two ``sg13g2_buf_16`` at 2.14
+  and 1.06 ns); it wants a tree of its own.

@@ -22,7 +22,16 @@ record says otherwise. Clocks are ideal until the clock tree is built.
                                 (estimates),                                 (5 GR
                                 routing                                      passes)
    009   both         f79685b   own checks         n/a      n/a      n/a     n/a       n/a   n/a
+   010   rake_part    b1bbdc2   GDS, sign-off      +0.513   0.000    met     0         see   0.612 utilisation
+                                                                                       010
+   011   rake_top     b1bbdc2   GDS (router        -0.759   -49.622  -0.047  4,075     70    die 12.98 mm2
+                                violations left)
    ===== ============ ========= ================== ======== ======== ======= ========= ===== ==================
+
+Runs 010 and 011: WNS, TNS and hold are the flow's own reports of the final
+databases (``6_final.rpt``); for run 010 sign-off's ``slack`` passed every
+mode and corner. The DRC column of run 011 counts the router's own
+violations; sign-off's drc has not run on the top.
 
 * :doc:`001_first_synthesis`
 * :doc:`002_partition_placement`
@@ -33,3 +42,5 @@ record says otherwise. Clocks are ideal until the clock tree is built.
 * :doc:`007_partition_first_pass`
 * :doc:`008_top_first_pass`
 * :doc:`009_own_checks`
+* :doc:`010_partition_second_pass`
+* :doc:`011_top_second_pass`

@@ -106,7 +106,8 @@ set route_congestion_iterations 10
 # The incremental reroute after repair had not ended after 65 minutes (runs/011), so the repairs of
 # the clock stage stand.
 set route_repair 0
-# Detailed routing of the top ended at 73 violations that further iterations did not clear, and each
-# antenna round repeats it (runs/011), so one round is made.
-set antenna_rounds 1
+# Detailed routing of the top ended near 70 violations that further iterations did not clear, and an
+# antenna round repeats it (its last iterations took 10 minutes each, runs/011), so this pass makes
+# none and reports the antenna violations.
+set antenna_rounds 0
 set route_threads 8

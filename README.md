@@ -32,15 +32,15 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| partition setup and hold | 10.016 ns, slack at least 0 | every mode and corner met after the ECO (42 of 42); before it -0.427 ns setup, -0.006 ns hold | 007, `a57a0bc` | met (sign-off after the ECO, partial run) |
-| partition electrical | Liberty and SDC limits | SRAM pins only: 2 inputs over 0.595 ns, 15 outputs over 64 fF | 007, `a57a0bc` | pending (signoff/pending) |
-| partition clock pins | 150 ps at typical | 13 pins at up to 250 ps | 007, `a57a0bc` | pending (signoff/pending) |
-| partition DRC, LVS, antennas | clean | clean before the ECO (drc, lvs, antenna, routing pass); after it routing and antenna pass, drc and lvs not rerun | 007, `a57a0bc` | met before the ECO |
-| partition whole sign-off | SIGNOFF PASS | FAIL before the ECO: gatesim (bench reset at time 0, since fixed), slack, clocks, electrical, record | 007, `a57a0bc` | open |
-| partition gate-level bench | passes from three random starts and all ones | after the ECO one start failed on `prdata` at the first edge; the bench since judges reset outputs after a clock edge, not rerun | 007, `49ddbc5` | pending |
-| partition static IR drop | 2.0% | `ir` passes (before the ECO) | 007, `a57a0bc` | met |
-| clock insertion and skew over the four partitions | 5.1 ns, 0.7 ns | 4.336 ns, 0.760 ns (placement estimates of the top, partition's own spread 0.759 ns) | 008, `a57a0bc` | skew over, pending |
-| top | routed, SIGNOFF PASS | placed with scan and its clock tree; global route leaves 28,406 overflow over the partitions; detailed routing was running at this commit; no GDS or sign-off run yet | 008, `a57a0bc` | open |
+| partition setup and hold | 10.016 ns, slack at least 0 | every mode and corner met (42 of 42) on the patched partition | 010, `b1bbdc2` | met |
+| partition electrical | Liberty and SDC limits | 19 of 19, SRAM pins included | 010, `b1bbdc2` | met |
+| partition clock pins | 150 ps at typical | every register clock pin within it (10 of 10) | 010, `b1bbdc2` | met |
+| partition DRC, LVS, antennas | clean | lvs 11 of 11, antenna and routing pass; drc see the whole run | 010, `b1bbdc2` | see below |
+| partition whole sign-off | SIGNOFF PASS | a whole run with `--record` was under way at this commit; every check reported so far passed (lock to power) | 010, `b1bbdc2` | open |
+| partition gate-level bench | passes from three random starts and all ones | under way in that run | 010, `b1bbdc2` | open |
+| partition static IR drop | 2.0% | under way in that run | 010, `b1bbdc2` | open |
+| clock insertion and skew over the four partitions | 5.1 ns, 0.7 ns | 4.491 ns and 0.623 ns over 25,360 partition flops (flat timing of the routed top and partitions, slow); the partition's own spread 0.654 ns | 011, `b1bbdc2` | met |
+| top | routed, SIGNOFF PASS | routed with 70 TopMetal1 shorts at the partitions' supply straps and 168 antenna nets; setup -0.759 ns, hold -0.047 ns (flow's own extraction); global-route overflow 4,075; no sign-off run | 011, `b1bbdc2` | open |
 | die outline | aspect 1.0 to 1.3, channels at most 40 um | 3,763.36 x 3,449.46 um (1.09), channels 40 and 39.9 um | 008, `a57a0bc` | met |
 | partition outline | 53% starting utilisation, aspect 1.0 to 1.3 | 1,650 x 1,542.24 um (1.07), 53.2% at the floorplan | 007, `a57a0bc` | derived |
 | sample interval | 13 cycles | 13 | bench workload, 005 | met |
@@ -52,10 +52,10 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | size | estimates 17,000 a partition and 15,000 the top | 33,431 a partition, 26,160 the top, 159,884 in all | 006, `43f3d31` | reported |
 | sky130 reference | same RTL, macros and clock-gate cell | 134,955 cells, 68 macros, 120 sdlclkp gates | 006, `43f3d31` | met |
 | IHP against sky130 TPC stream | identical over one slot | 256 words identical over the workload (synthesised netlists) | 006, `43f3d31` | met on synthesised netlists; routed top not run |
-| scan shift | every chain | 4 chains of 1,585 flops in the routed partition pass | 009, `f79685b` | partition met, top not run |
-| four-state run | no unknown control output after reset | all known over 8,000 cycles (top synthesised, partition routed) | 009, `f79685b` | met on those netlists, routed top not run |
-| utilisation and channels | partition 53% at the floorplan (own check: 50 to 70% later), channels at most 40 um | 53.2% at the floorplan, 0.604 after the ECO; channels 40.00 and 39.90 um | 009, `f79685b` | met |
-| flat timing across the hierarchy | setup and hold at slow and fast, both modes | not run on routed databases | 009 | open |
+| scan shift | every chain | partition: 4 chains of 1,585 flops pass (routed, patched); top: 6 chains pass through the routed top and partitions | 010, 011, `b1bbdc2` | met |
+| four-state run | no unknown control output after reset | all known over 8,000 cycles, routed top and partition netlists | 011, `b1bbdc2` | met |
+| utilisation and channels | partition 53% at the floorplan (own check: 50 to 70% later), channels at most 40 um | 53.2% at the floorplan, 0.612 routed; channels 40.00 and 39.90 um | 011, `b1bbdc2` | met |
+| flat timing across the hierarchy | setup and hold at slow and fast, both modes | func at slow: setup -1.012 ns, hold -0.124 ns; func at fast: hold -0.135 ns; shift at slow: setup -8.292 ns (reset synchronisers), hold -0.753 ns; shift at fast: setup -3.740 ns, hold -0.556 ns | 011, `b1bbdc2` | open |
 
 ## Documents
 
