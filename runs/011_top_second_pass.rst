@@ -132,7 +132,8 @@ Run on ``build/flow/rake_top/6_final.*`` and the patched partition's
    check-utilisation      pass    partition 0.612; channels 40.00 and 39.90 um
    check-xprop            pass    every watched control output known over 8,000 cycles after
                                   reset; the run moved no TPC or TFCI word (NOTE line)
-   check-scan-top         running six chains traced (4 x 6,340, 6,721 and 86 flops, 32,167 in all)
+   check-scan-top         pass    six chains (4 x 6,340, 6,721 and 86 flops, 32,167 in all);
+                                  each returned its pattern after exactly its length
    check-flat-timing      fail    see below
    ====================== ======= ===============================================================
 

@@ -100,11 +100,12 @@ The test command that CI runs (`.ci/run`) is
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the partition's flow through placement with its scan chains
 stitched, the floorplan and scan check (with its four bad cases, which must
-fail), and `signoff run --early` at both levels. It took 40 minutes on a
-clean checkout of commit `88ebae6` with an empty HOME (15 cores, shared
+fail), and `signoff run --early` at both levels. It took 33 minutes (1,993 s) on a
+clean checkout of commit `b1bbdc2` with an empty HOME (15 cores, shared
 with other runs), against an aim of 20. Other targets:
 
     make part-final                      # partition to GDS (build/flow/rake_part/6_final.gds)
+    make top-views                       # the partition's abstract, timing views and clock insertion for the top
     make top-final                       # top to GDS, partition views from the routed partition
     make signoff                         # both levels to GDS, both sign-off runs, own checks, sky130 and TPC comparison
     make check-own check-own-cases       # own checks on the final netlists and databases, and their bad inputs
