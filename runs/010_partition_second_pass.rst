@@ -185,6 +185,13 @@ Sign-off
 partition, with the rows of ``signoff/pending`` for electrical, gatesim
 and record taken out beforehand (a run on the same database that still
 listed the electrical row failed on it: ``nothing fails under the pending
-row rake_part:electrical: remove the row``). At this commit the run had passed every check from
-``lock`` to ``power`` (slack 42 of 42, electrical 19 of 19, clocks 10 of 10,
-lvs 11 of 11); ir, gatesim, drc, mutants and rtl were still running.
+row rake_part:electrical: remove the row``). It ended in about 85 minutes with::
+
+    SIGNOFF PASS rake_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+among them slack 42 of 42, electrical 19 of 19, clocks 10 of 10, lvs 11
+of 11, drc 3 of 3, gatesim 8 of 8 (the bench's reset checks of
+``49ddbc5``), ir 2 of 2, power 3 of 3 and mutants 2 of 2. Its figures are in
+``runs/signoff.csv``: setup slack +0.229 ns, hold slack +0.002 ns, 35,474
+cells after synthesis, 23.9 mW, 2.21 m of wire. The bench's four runs took
+76 s in it, over the 40 s budget.

@@ -14,12 +14,13 @@ The routed partition (run 010): four symbol buffers in rows along the north
 and south edges, the sample buffer beside the west pins, and the logic band
 between them, which also holds the four Metal5 strips left to the top.
 
-The design is **not signed off**. The RTL is frozen at commit `43f3d31`
-(see the specification's section on the freeze). The partition is taken to
-GDS by the committed flow (`make part-final`: placement, clock tree,
-routing, an ECO that reroutes the whole partition, and a patch stage on
-the routed database), and its sign-off state is given in the table below
-and in run 010. The top is placed, has its clock tree and has been routed
+The design is **not signed off**: the partition is, the top is not. The
+RTL is frozen at commit `43f3d31` (see the specification's section on the
+freeze). The partition is taken to GDS by the committed flow (`make
+part-final`: placement, clock tree, routing, an ECO that reroutes the whole
+partition, and a patch stage on the routed database), and its whole
+sign-off run ends in **SIGNOFF PASS** (run 010, figures in
+`runs/signoff.csv`). The top is placed, has its clock tree and has been routed
 (run 011), with global-route overflow and detailed-routing violations
 left and no sign-off run yet. Open items are listed below, in
 `signoff/pending` and in the run records.
@@ -32,22 +33,22 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| partition setup and hold | 10.016 ns, slack at least 0 | every mode and corner met (42 of 42) on the patched partition | 010, `b1bbdc2` | met |
+| partition setup and hold | 10.016 ns, slack at least 0 | every mode and corner met (42 of 42) on the patched partition: setup +0.229 ns, hold +0.002 ns | 010, `b1bbdc2` | met |
 | partition electrical | Liberty and SDC limits | 19 of 19, SRAM pins included | 010, `b1bbdc2` | met |
 | partition clock pins | 150 ps at typical | every register clock pin within it (10 of 10) | 010, `b1bbdc2` | met |
-| partition DRC, LVS, antennas | clean | lvs 11 of 11, antenna and routing pass; drc see the whole run | 010, `b1bbdc2` | see below |
-| partition whole sign-off | SIGNOFF PASS | a whole run with `--record` was under way at this commit; every check reported so far passed (lock to power) | 010, `b1bbdc2` | open |
-| partition gate-level bench | passes from three random starts and all ones | under way in that run | 010, `b1bbdc2` | open |
-| partition static IR drop | 2.0% | under way in that run | 010, `b1bbdc2` | open |
+| partition DRC, LVS, antennas | clean | drc 3 of 3, lvs 11 of 11, antenna and routing pass | 010, `b1bbdc2` | met |
+| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed, none open (whole run with `--record`; runs/signoff.csv) | 010, `b1bbdc2` | met |
+| partition gate-level bench | passes from three random starts and all ones | gatesim 8 of 8 | 010, `b1bbdc2` | met |
+| partition static IR drop | 2.0% | ir 2 of 2 | 010, `b1bbdc2` | met |
 | clock insertion and skew over the four partitions | 5.1 ns, 0.7 ns | 4.491 ns and 0.623 ns over 25,360 partition flops (flat timing of the routed top and partitions, slow); the partition's own spread 0.654 ns | 011, `b1bbdc2` | met |
 | top | routed, SIGNOFF PASS | routed with 70 TopMetal1 shorts at the partitions' supply straps and 168 antenna nets; setup -0.759 ns, hold -0.047 ns (flow's own extraction); global-route overflow 4,075; no sign-off run | 011, `b1bbdc2` | open |
 | die outline | aspect 1.0 to 1.3, channels at most 40 um | 3,763.36 x 3,449.46 um (1.09), channels 40 and 39.9 um | 008, `a57a0bc` | met |
 | partition outline | 53% starting utilisation, aspect 1.0 to 1.3 | 1,650 x 1,542.24 um (1.07), 53.2% at the floorplan | 007, `a57a0bc` | derived |
 | sample interval | 13 cycles | 13 | bench workload, 005 | met |
 | TPC latency | at most 13 cycles | 11 | bench workload, 005 | met |
-| bench runs | at most 12, under 40 s together | 4 runs, 94 s | 005, `c968a52` | open |
+| bench runs | at most 12, under 40 s together | 4 runs, 76 s (sign-off's bench in the whole run of run 010) | 010, `b1bbdc2` | open |
 | coverage | lines and branches 90% | lines 100%, branches 97.7% | 005, `c968a52` | met |
-| mutants, partition | 85% of 30, 70% of 20 | pass | 007, `a57a0bc` | met |
+| mutants, partition | 85% of 30, 70% of 20 | pass (2 of 2) | 010, `b1bbdc2` | met |
 | mutants, top | 85% of 30, 70% of 20 | 24 of 30, control met | CI, `a57a0bc` | general draw pending (signoff/pending) |
 | size | estimates 17,000 a partition and 15,000 the top | 33,431 a partition, 26,160 the top, 159,884 in all | 006, `43f3d31` | reported |
 | sky130 reference | same RTL, macros and clock-gate cell | 134,955 cells, 68 macros, 120 sdlclkp gates | 006, `43f3d31` | met |
