@@ -69,7 +69,10 @@ $(TOP_BUILD)/4_cts.odb: flow/rake_top/cts.tcl $(TOP_BUILD)/3_place.odb $(TOP_COM
 
 top-route: $(TOP_BUILD)/5_3_antennas.odb
 
-$(TOP_BUILD)/5_1_grt.odb: flow/rake_top/global_route.tcl $(TOP_BUILD)/4_cts.odb $(TOP_COMMON)
+$(TOP_BUILD)/5_0_repair.odb: flow/rake_top/route_repair.tcl $(TOP_BUILD)/4_cts.odb $(TOP_COMMON)
+	$(TOP_STAGE)
+
+$(TOP_BUILD)/5_1_grt.odb: flow/rake_top/global_route.tcl $(TOP_BUILD)/5_0_repair.odb $(TOP_COMMON)
 	$(TOP_STAGE)
 
 $(TOP_BUILD)/5_2_route.odb: flow/rake_top/detail_route.tcl $(TOP_BUILD)/5_1_grt.odb $(TOP_COMMON)

@@ -30,12 +30,49 @@ lef = "build/flow/rake_part/views/rake_part.lef"
 gds = "build/flow/rake_part/6_final.gds"
 lib = { slow = "build/flow/rake_part/views/rake_part_slow.lib", typical = "build/flow/rake_part/views/rake_part_typ.lib", fast = "build/flow/rake_part/views/rake_part_fast.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["sym_tdata[30]", "sym_tdata[31]"]
+reason = "a beat carries five 6-bit soft values in bits 29 to 0, and bits 31 and 30 are driven low"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset in the address is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "the slave starts a transfer from psel in the setup phase and holds pready low until the core answers, so the access phase needs no penable"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops join the chains in the flow after synthesis"
+
+# APB HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_core.link_ack", "u_apb_slave.link_req"]
+reason = "the request and its acknowledge each pass two flip-flops on the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_core_sync.stage[1]"]
+reason = "the synchronised core reset clears the chain that tells the APB side the core is ready"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.link_addr", "u_apb_slave.link_write", "u_apb_slave.link_wdata"]
+reason = "held from the request until the acknowledge, and taken by the core only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_core.link_rdata", "u_apb_core.link_err"]
+reason = "loaded before the acknowledge rises and held until the request falls, and taken by the APB side only after the synchronised acknowledge"
 
 # RESETS
 [[crossing]]

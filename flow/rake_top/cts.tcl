@@ -574,6 +574,102 @@ puts "cts: $clock_cells clock cells fixed"
 global_connect
 set_dont_touch [get_cells clkbuf_*]
 
+# RESET DISTRIBUTION
+# The partitions' rst_n pins lie on the die's west and east sides, up to 3.5 mm from the reset
+# driver in the south band. Repair's tree reached them through its last fanout buffers and missed
+# their recovery time by 0.5 ns (runs/011), so each side gets a chain of its own: along the south
+# band, then up the west or east band past both pins.
+proc reset_buffer {tag x y net} {
+  global block dbu reset_buffer_cell
+  set cell [[ord::get_db] findMaster $reset_buffer_cell]
+  set inst [odb::dbInst_create $block $cell rstbuf_$tag]
+  $inst setLocation [expr {round($x * $dbu - [$cell getWidth] / 2.0)}] [expr {round($y * $dbu - [$cell getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  set band [band_at $x $y]
+  if {$band ne ""} {
+    [$block findGroup $band] addInst $inst
+  }
+  [$inst findITerm A] connect $net
+  set output [odb::dbNet_create $block rstnet_$tag]
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set reset_pins {}
+foreach {name place} $partition_places {
+  dict set reset_pins $name [[$block findInst $name] findITerm rst_n]
+}
+set reset_root [[dict get $reset_pins u_part0] getNet]
+while {1} {
+  set driver [net_driver $reset_root]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set reset_root [[[$driver getInst] findITerm A] getNet]
+}
+lassign [centre [$driver getInst]] root_x root_y
+puts "cts: reset chains start at [[$driver getInst] getName] ($root_x, $root_y)"
+
+# Buffers left driving nothing go, back up to the root.
+set stale {}
+dict for {name iterm} $reset_pins {
+  lappend stale [$iterm getNet]
+  $iterm disconnect
+}
+while {[llength $stale]} {
+  set net [lindex $stale 0]
+  set stale [lrange $stale 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set driver [net_driver $net]
+  if {$loads || $driver eq "" || $net eq $reset_root} {
+    continue
+  }
+  set inst [$driver getInst]
+  lappend stale [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+set reset_cells {}
+foreach {side lower upper} {west u_part0 u_part2 east u_part1 u_part3} {
+  set x [band_middle $side x]
+  set lower_y [lindex [centre [dict get $reset_pins $lower]] 1]
+  set upper_y [lindex [centre [dict get $reset_pins $upper]] 1]
+  set net $reset_root
+  set index 0
+  foreach {leg pin} [list [list [list $root_x $root_y] [list $x $root_y] [list $x $lower_y]] $lower \
+      [list [list $x $lower_y] [list $x $upper_y]] $upper] {
+    foreach point [steps $leg $reset_spacing] {
+      set net [reset_buffer ${side}_$index {*}$point $net]
+      lappend reset_cells rstbuf_${side}_$index
+      incr index
+    }
+    [dict get $reset_pins $pin] connect $net
+  }
+}
+puts "cts: [llength $reset_cells] reset chain buffers"
+
+# LONG NETS
+plan_repeaters $repeater_buffer $repeater_spacing $repeater_min_length
+keep_in_bands
+detailed_placement
+global_connect
+set_dont_touch [get_cells rstbuf_*]
+
 # REPAIR
 # Port budgets follow the tree's mean arrival, so the constraints are read again now.
 set ::clock_tree_built 1

@@ -368,3 +368,165 @@ proc place_in_band {inst regions} {
   [$block findGroup [$region getName]] addInst $inst
   return [expr {$distance > 0}]
 }
+
+# REPEATER PLANNING
+# Repair puts repeaters on a net's straight path, and those over a partition are moved back to the
+# band at the chain's start, which leaves wires of up to 3.4 mm with no repeater (runs/011). A long
+# net with a single load therefore gets its repeaters here, on a path of one or two bends through
+# the bands and channels. A path may cross a partition upright on TopMetal1, or level only inside a
+# strip. Repeaters stand every spacing um on free ground, and also where the path leaves free ground
+# and where it comes back to it.
+proc free_region_at {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return $region
+    }
+  }
+  return ""
+}
+
+# Cost of a path of corner points: its length, and ten times what runs level over a partition
+# outside the strips, where no track lies.
+proc path_cost {path strips step} {
+  set cost 0.0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set cost [expr {$cost + $length}]
+    if {$y0 != $y1 || $length == 0} {
+      continue
+    }
+    set in_strip 0
+    foreach strip $strips {
+      if {$y0 >= [lindex $strip 0] && $y0 <= [lindex $strip 1]} {
+        set in_strip 1
+      }
+    }
+    if {$in_strip} {
+      continue
+    }
+    set count [expr {int($length / $step)}]
+    for {set index 0} {$index < $count} {incr index} {
+      set x [expr {$x0 + ($x1 - $x0) * ($index + 0.5) / $count}]
+      if {[free_region_at $x $y0] eq ""} {
+        set cost [expr {$cost + 10.0 * $step}]
+      }
+    }
+  }
+  return $cost
+}
+
+# Points along a path at every step, each with whether it lies on free ground.
+proc path_points {path step} {
+  set points {}
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {max(1, int(ceil(double($length) / $step)))}]
+    for {set index 1} {$index <= $count} {incr index} {
+      set x [expr {round($x0 + ($x1 - $x0) * double($index) / $count)}]
+      set y [expr {round($y0 + ($y1 - $y0) * double($index) / $count)}]
+      lappend points [list $x $y [expr {double($length) / $count}] [free_region_at $x $y]]
+    }
+  }
+  return $points
+}
+
+proc plan_repeaters {buffer_cell spacing min_length} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set spacing [expr {round($spacing * $dbu)}]
+  set min_length [expr {round($min_length * $dbu)}]
+  set step [expr {round(10 * $dbu)}]
+  set strips [partition_strips]
+  set channel_x [expr {([[lindex [[$block findRegion channel_north] getBoundaries] 0] xMin] + \
+    [[lindex [[$block findRegion channel_north] getBoundaries] 0] xMax]) / 2}]
+  set channel_y [expr {([[lindex [[$block findRegion channel_middle] getBoundaries] 0] yMin] + \
+    [[lindex [[$block findRegion channel_middle] getBoundaries] 0] yMax]) / 2}]
+
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    lassign [$net getITerms] first second
+    if {[$first isOutputSignal] && [$second isInputSignal]} {
+      lappend nets [list $net $first $second]
+    } elseif {[$second isOutputSignal] && [$first isInputSignal]} {
+      lappend nets [list $net $second $first]
+    }
+  }
+
+  set planned 0
+  set added 0
+  foreach item $nets {
+    lassign $item net driver load
+    lassign [$driver getAvgXY] found xd yd
+    lassign [$load getAvgXY] found xl yl
+    if {abs($xl - $xd) + abs($yl - $yd) < $min_length} {
+      continue
+    }
+    set best ""
+    foreach path [list \
+        [list [list $xd $yd] [list $xl $yd] [list $xl $yl]] \
+        [list [list $xd $yd] [list $xd $yl] [list $xl $yl]] \
+        [list [list $xd $yd] [list $channel_x $yd] [list $channel_x $yl] [list $xl $yl]] \
+        [list [list $xd $yd] [list $xd $channel_y] [list $xl $channel_y] [list $xl $yl]]] {
+      set cost [path_cost $path $strips $step]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $path]
+      }
+    }
+    set points [path_points [lindex $best 1] $step]
+
+    # Repeater sites: every spacing on free ground, at the edges of blocked stretches, and none
+    # within a quarter spacing of the load.
+    set sites {}
+    set since 0.0
+    set remaining 0.0
+    foreach point $points {
+      set remaining [expr {$remaining + [lindex $point 2]}]
+    }
+    set previous_free 1
+    foreach point $points next [lrange $points 1 end] {
+      lassign $point x y length region
+      set since [expr {$since + $length}]
+      set remaining [expr {$remaining - $length}]
+      set free [expr {$region ne ""}]
+      if {$free && $remaining > $spacing / 4} {
+        set leaving [expr {$next ne "" && [lindex $next 3] eq ""}]
+        set returning [expr {!$previous_free}]
+        if {$since >= $spacing || (($leaving || $returning) && $since >= $spacing / 4)} {
+          lappend sites [list $x $y $region]
+          set since 0.0
+        }
+      }
+      set previous_free $free
+    }
+    if {![llength $sites]} {
+      continue
+    }
+
+    set current $net
+    $load disconnect
+    foreach site $sites {
+      lassign $site x y region
+      set name "repeater_$added"
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      [$block findGroup [$region getName]] addInst $inst
+      [$inst findITerm A] connect $current
+      set current [odb::dbNet_create $block "${name}_net"]
+      [$inst findITerm X] connect $current
+      incr added
+    }
+    $load connect $current
+    incr planned
+  }
+  puts "plan_repeaters: $added repeaters on $planned nets of over [expr {$min_length / $dbu}] um"
+}

@@ -77,7 +77,10 @@ set top_strap_offset 20.0
 # ROUTING LAYERS
 # Signals may use TopMetal1 over the partitions, between their supply straps.
 set signal_layers {Metal2 TopMetal1}
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The south band's register logic overflowed Metal3 at 0.5 and spilled onto TopMetal1 over the
+# partitions, where detailed routing left shorts at their supply straps, and the vertical channel
+# overflowed Metal2 at 0.65 (runs/011).
+set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # PLACEMENT
 set place_density 0.6
@@ -92,6 +95,13 @@ set lane_nets_channel 40
 set lane_nets_strip 20
 set setup_margin 0.05
 set hold_margin 0.05
+# Long nets with one load get planned repeaters after the clock tree. 700 um of Metal3 between
+# sg13g2_buf_8 stages takes about 0.1 ns, far inside the slew limit.
+set repeater_buffer sg13g2_buf_8
+set repeater_spacing 700.0
+set repeater_min_length 900.0
+set reset_buffer_cell sg13g2_buf_8
+set reset_spacing 500.0
 
 # ROUTING
 set antenna_cell sg13g2_antennanp
@@ -103,9 +113,6 @@ set antenna_cell sg13g2_antennanp
 # track, settles the rest.
 set route_iterations 64
 set route_congestion_iterations 10
-# The incremental reroute after repair had not ended after 65 minutes (runs/011), so the repairs of
-# the clock stage stand.
-set route_repair 0
 # Detailed routing of the top ended near 70 violations that further iterations did not clear, and an
 # antenna round repeats it (its last iterations took 10 minutes each, runs/011), so this pass makes
 # none and reports the antenna violations.

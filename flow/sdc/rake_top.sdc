@@ -46,7 +46,7 @@ set_load 0.010 [all_outputs]
 # CLOCK CROSSING
 # pclk and clk are asynchronous. Address and data are held while the request crosses two
 # synchroniser stages, so a bound of one clk period lets them settle before the request is seen.
-set crossing_bound 10.016
+set crossing_bound $clk_period
 
 # The APB request, address and write data reach the core through synchronisers
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,0 +1,70 @@
+source $::env(RAKE_ROOT)/flow/rake_top/load.tcl
+
+set ::clock_tree_built 1
+open_stage build/flow/rake_top/4_cts.odb flow/sdc/rake_top.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -]
+
+# PARTITION ANTENNAS
+# The partitions' abstract carries no antenna values, so a wire across their edge can break the
+# rule while check_antennas passes. A diode goes beside each partition input and beside each top
+# gate that a partition drives.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode_master diodes
+  set diode [odb::dbInst_create $block $diode_master "partition_antenna_$diodes"]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr diodes
+}
+
+foreach {name place} $partition_places {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      add_diode $net $x $y
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lassign [$load getAvgXY] found x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "global_route: $diodes antenna diodes at the partitions"
+join_bands
+global_connect
+detailed_placement
+
+# ROUTE
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file build/flow/rake_top/5_0_congestion.rpt
+
+# REPAIR
+# The incremental reroute after repair did not end within an hour over the partitions (runs/011),
+# so repair works on this session's routes and the next stage routes the repaired database afresh.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+join_bands
+detailed_placement
+check_placement -verbose
+global_connect
+report_design_area
+
+write_db build/flow/rake_top/5_0_repair.odb
