@@ -117,6 +117,17 @@ TopMetal1, where TopMetal1 runs vertically over the partitions between
 their supply straps. The top joins the partitions' TopMetal1 supply pins
 with TopMetal2 straps.
 
+Long nets with a single load get their repeaters after the clock tree
+(run 012). Repair places repeaters on a net's straight path, and those
+that land on a partition go back to the band where their chain starts,
+which left wires of up to 3.4 mm with no repeater and input slews of up to
+5.6 ns in run 011. Each net longer than 900 um now takes a path of one or
+two bends through the bands, the channels and the strips, chosen by length,
+where a level run over a partition outside a strip weighs ten times its
+length. An ``sg13g2_buf_8`` stands every 700 um on free ground and where the
+path leaves free ground and comes back to it (806 repeaters on 398 nets in
+run 012).
+
 Samples for ``u_part1`` and ``u_part3`` and soft symbols from ``u_part0``
 and ``u_part2`` cross the horizontal channel with one register stage, and
 the other branch gets an equal stage, so all four partitions see a sample
@@ -137,6 +148,13 @@ within 300 ps of their mean, and output port registers drive their pins
 with no logic in between.
 
 ``pclk`` serves only the APB slave in the south band. Its tree is local.
+
+The partitions' ``rst_n`` pins have reset chains of their own, with an
+``sg13g2_buf_8`` at most every 500 um from the reset driver in the south
+band: one along the band and up the west band past ``u_part0`` and
+``u_part2``, one up the east band past ``u_part1`` and ``u_part3``
+(17 buffers). Repair's tree reached them through its last fanout buffers
+and missed their recovery time by 0.5 ns (run 011).
 
 Static IR drop
 --------------

@@ -67,7 +67,7 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 $(TOP_BUILD)/4_cts.odb: flow/rake_top/cts.tcl $(TOP_BUILD)/3_place.odb $(TOP_COMMON)
 	$(TOP_STAGE)
 
-top-route: $(TOP_BUILD)/5_3_antennas.odb
+top-route: $(TOP_BUILD)/5_4_patch.odb
 
 $(TOP_BUILD)/5_0_repair.odb: flow/rake_top/route_repair.tcl $(TOP_BUILD)/4_cts.odb $(TOP_COMMON)
 	$(TOP_STAGE)
@@ -85,7 +85,10 @@ $(TOP_BUILD)/5_3_antennas.odb: flow/rake_top/antennas.tcl $(TOP_BUILD)/5_2_route
 # The partition's GDS is merged in as a macro.
 top-final: $(TOP_BUILD)/6_final.gds
 
-$(TOP_BUILD)/6_final.odb: flow/rake_top/final.tcl $(TOP_BUILD)/5_3_antennas.odb $(TOP_COMMON)
+$(TOP_BUILD)/5_4_patch.odb: flow/rake_top/patch.tcl flow/rake_top/extract.tcl $(TOP_BUILD)/5_3_antennas.odb $(TOP_COMMON)
+	$(TOP_STAGE)
+
+$(TOP_BUILD)/6_final.odb: flow/rake_top/final.tcl $(TOP_BUILD)/5_4_patch.odb $(TOP_COMMON)
 	$(TOP_STAGE)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(PART_BUILD)/6_final.gds

@@ -118,3 +118,9 @@ set route_congestion_iterations 10
 # none and reports the antenna violations.
 set antenna_rounds 0
 set route_threads 8
+
+# PATCH
+set patch_hold_margin 0.05
+set patch_delayed_clears {u_reset/u_core_sync u_reset/u_apb_sync u_reset/u_apb_core_sync}
+set patch_delay_cell sg13g2_dlygate4sd3_1
+set patch_clear_delay_cells 3

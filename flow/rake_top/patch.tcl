@@ -1,0 +1,176 @@
+source $::env(RAKE_ROOT)/flow/rake_top/load.tcl
+
+# PATCH ON THE ROUTED TOP
+# Detailed routing leaves a few shorts on TopMetal1 over the partitions, antenna violations, and
+# pins that the extracted wires push over their limits. This stage mends them on the routed
+# database: it moves no cell that it did not add or resize, and routes again only the nets that it
+# touched and the nets in a short.
+
+set ::clock_tree_built 1
+open_stage build/flow/rake_top/5_3_antennas.odb flow/sdc/rake_top.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -]
+set_thread_count $route_threads
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 flow/rake_top/extract.tcl >@ stdout 2>@ stderr
+read_spef build/flow/rake_top/5_4_patch.spef
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental -congestion_iterations $route_congestion_iterations -allow_congestion
+set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+unset_dont_touch $clock_gates
+
+# ELECTRICAL AND HOLD
+repair_design
+repair_timing -hold -hold_margin $patch_hold_margin -allow_setup_violations
+
+# SYNCHRONISER CLEARS
+# In shift, rst_n and presetn reach the clears of the reset synchronisers next to the ports with
+# no more delay than the wire, and miss removal by up to 0.54 ns at the fast corner (runs/012
+# sign-off). The flow does not time removal from those ports, so each synchroniser's clear gets a
+# chain of delay cells here. Functional recovery from the ports keeps over 5 ns.
+set delay_master [[ord::get_db] findMaster $patch_delay_cell]
+set delayed 0
+foreach synchroniser $patch_delayed_clears {
+  set clears {}
+  foreach inst [$block getInsts] {
+    if {[string match $synchroniser/stage* [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
+      lappend clears [$inst findITerm RESET_B]
+    }
+  }
+  if {![llength $clears]} {
+    error "patch: no clear pins under $synchroniser"
+  }
+  set net [[lindex $clears 0] getNet]
+  lassign [[[lindex $clears 0] getInst] getLocation] x y
+  for {set index 0} {$index < $patch_clear_delay_cells} {incr index} {
+    set name "patch_clear_${delayed}_$index"
+    set cell [odb::dbInst_create $block $delay_master $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    [$cell findITerm X] connect $net
+  }
+  foreach iterm $clears {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr delayed
+}
+puts "patch: $delayed synchroniser clears delayed by $patch_clear_delay_cells cells each"
+
+# ANTENNAS
+# A diode goes beside every gate pin that check_antennas reports on the routed wires.
+check_antennas -report_file build/flow/rake_top/5_4_antennas_before.rpt
+set channel [open build/flow/rake_top/5_4_antennas_before.rpt]
+set report [read $channel]
+close $channel
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+set pin ""
+set diode_pins [dict create]
+foreach line [split $report \n] {
+  if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+    set pin $name
+  } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+    dict set diode_pins $pin 1
+  }
+}
+foreach name [dict keys $diode_pins] {
+  set inst [$block findInst [file dirname $name]]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $name]]] eq "NULL"} {
+    error "patch: antenna pin $name not found"
+  }
+  lassign [$iterm getAvgXY] found x y
+  set diode [odb::dbInst_create $block $diode_master "patch_antenna_$diodes"]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  set group [[$iterm getInst] getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $diode
+  }
+  [$diode findITerm A] connect [$iterm getNet]
+  incr diodes
+}
+puts "patch: $diodes antenna diodes"
+
+# PLACEMENT
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "patch: [llength $changed] cells added or resized"
+join_bands
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set_dont_touch $clock_gates
+global_connect
+
+# ROUTING
+# Nets on a changed cell and the signal nets of every short lose their wires and are routed again.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set channel [open build/flow/rake_top/5_2_route_drc.rpt]
+set shorts 0
+foreach line [split [read $channel] \n] {
+  if {![regexp {^\s*srcs:\s+(.*)$} $line -> sources]} {
+    continue
+  }
+  foreach source $sources {
+    if {![regexp {^net:(.*)$} $source -> name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+      incr shorts
+    }
+  }
+}
+close $channel
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "patch: wires of [dict size $touched] nets removed, $shorts of them named by the router's violations"
+global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file build/flow/rake_top/5_4_congestion.rpt
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+detailed_route -output_drc build/flow/rake_top/5_4_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+if {![design_is_routed]} {
+  error "patch: unrouted nets remain"
+}
+check_antennas -report_file build/flow/rake_top/5_4_antennas.rpt
+report_design_area
+
+write_db build/flow/rake_top/5_4_patch.odb
