@@ -30,8 +30,9 @@ global_route -start_incremental -congestion_iterations $route_congestion_iterati
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 unset_dont_touch $clock_gates
 
-# ELECTRICAL AND HOLD
+# ELECTRICAL, SETUP AND HOLD
 repair_design
+repair_timing -setup -sequence "sizeup,swap,buffer" -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $patch_hold_margin -allow_setup_violations
 
 # SYNCHRONISER CLEARS
@@ -163,6 +164,30 @@ foreach net [dict values $touched] {
 puts "patch: wires of [dict size $touched] nets removed, $shorts of them named by the router's violations"
 global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file build/flow/rake_top/5_4_congestion.rpt
+
+# GUIDES
+# Global routing leads a few nets from the south band's crowded middle across the lowest rows of
+# u_part1, where only TopMetal1 runs and crosses the supply straps (runs/012). Those nets take
+# TopMetal1 up to a strip and the strip across to the vertical channel instead.
+set tech [$block getTech]
+foreach {name boxes} $patch_guides {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "patch: guided net $name not found"
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach box $boxes {
+    lassign $box layers x0 y0 x1 y1
+    set rect [odb::Rect r [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    foreach layer $layers {
+      set tech_layer [$tech findLayer $layer]
+      odb::dbGuide_create $net $tech_layer $tech_layer $rect 0
+    }
+  }
+}
+puts "patch: [expr {[llength $patch_guides] / 2}] nets guided through the strips"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -124,3 +124,21 @@ set patch_hold_margin 0.05
 set patch_delayed_clears {u_reset/u_core_sync u_reset/u_apb_sync u_reset/u_apb_core_sync}
 set patch_delay_cell sg13g2_dlygate4sd3_1
 set patch_clear_delay_cells 3
+# Nets that the router left in shorts on TopMetal1 over u_part1 (runs/012), and the path that each
+# takes instead: layers and box in um, from the south band up TopMetal1 between two supply straps,
+# along a strip of u_part1 and into the vertical channel.
+set patch_guides {
+  {cfg_wdata\[14\]} {
+    {{Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} 2095.2 64.8 2124.0 86.4}
+    {{TopMetal1} 2095.2 64.8 2116.8 540.0}
+    {{Metal5} 1864.8 518.4 2116.8 540.0}
+    {{Metal1 Metal2 Metal3 Metal4 Metal5} 1864.8 518.4 1879.2 540.0}
+  }
+  net25170 {
+    {{Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} 2095.2 57.6 2124.0 86.4}
+    {{TopMetal1} 2095.2 57.6 2116.8 669.6}
+    {{Metal5} 1864.8 655.2 2116.8 669.6}
+    {{Metal2 Metal3 Metal4 Metal5} 1864.8 619.2 1879.2 669.6}
+    {{Metal1} 1872.0 619.2 1879.2 626.4}
+  }
+}
