@@ -110,3 +110,93 @@ Insertion and skew over the partitions' registers at the clock stage
 stopped at 8 shorts on TopMetal1 over ``u_part1``'s lowest rows, on the
 two nets ``cfg_wdata[14]`` and ``net25170``: both run from the south band's
 crowded middle (x about 2,105 um) to repeaters in the vertical channel.
+
+Patch stage
+-----------
+
+From ``build/flow/rake_top/5_4_patch.log`` (the run that sign-off judged)::
+
+    patch: 3 synchroniser clears delayed by 3 cells each
+    patch: 224 antenna diodes
+    patch: 265 cells added or resized
+    patch: wires of 275 nets removed, 5 of them named by the router's violations
+    patch: 2 nets guided through the strips
+
+Repair on the extracted wires took slow setup from -0.257 ns to +0.130 ns
+with five resized cells, and added 17 hold buffers. The incremental route
+ended with one short (``cfg_wdata[14]`` on VSS at 2,085.22 um, 266 um up)
+and four antenna nets. ``net25170`` followed its guide up TopMetal1 and
+along the strip; ``cfg_wdata[14]`` still left the given boxes. The final
+report (``6_final.rpt``) gives slow setup +0.145 ns and fast hold
++0.043 ns.
+
+.. image:: pictures/rake_top_final_012.png
+   :width: 600
+
+Sign-off of run 012
+-------------------
+
+``signoff run signoff/rake_top.toml -j 8 --record`` on this layout
+(commit ``c8c1796``):
+
+.. table:: Sign-off of run 011 against run 012
+
+   =========== ============================= =============================
+   check       run 011                       run 012
+   =========== ============================= =============================
+   structure   fail (unlisted ports)         pass
+   crossings   fail (80 unlisted)            pass
+   slack       33 of 42; func setup -1.574,  38 of 42; func setup -0.528,
+               shift recovery -8.919, shift  func recovery -0.176, shift
+               removal -0.542 ns             removal -0.231 ns
+   electrical  6 of 19; slew up to 5.629 ns  12 of 19; slew up to 2.556 ns,
+               and 97 pins, cap up to 471.7  21 pins, cap up to 359.1 fF,
+               fF                            26 pins
+   antenna     168 nets                      4 nets
+   routing,    70 shorts, LVS one merged     1 short, LVS one merged net
+   lvs         net
+   gatesim     0 of 8 (random starts)        0 of 8 (random starts)
+   mutants     open, 24 of 30                open, 24 of 30
+   =========== ============================= =============================
+
+Placement, grid, equiv, rtl, parasitics, corners, macros, coverage,
+constrained, exceptions, clocks, sdc, power and ir passed in both.
+
+The setup and recovery misses sit on long wires that the patch repaired
+against its own extraction. On the same SPEF, sign-off loads
+``u_tfci/_2666_`` with 224.5 fF where the flow's timer reports 200 fF, and
+the flow reports +0.145 ns on the path that sign-off finds at -0.528 ns.
+The patch now scales the extraction by 1.12 before repair, as the
+partition's ECO does. The removal miss is ``presetn`` through the reset
+bypass to ``u_apb_slave``'s registers, in ``shift`` only; the patch now
+puts two delay cells ahead of the bypass gates as well.
+
+Own checks
+----------
+
+Run on the final netlists and SPEF files of this layout and the patched
+partition of run 010 (``make check-own``, 43 minutes with a sign-off run
+beside it):
+
+.. table:: Own checks (run 012)
+
+   ====================== ======= ===============================================================
+   target                 result  figures
+   ====================== ======= ===============================================================
+   check-scan-part        pass    4 chains of 1,585 flops
+   check-scan-top         pass    6 chains, 32,167 flops, each pattern back after its length
+   check-xprop            pass    every watched control output known over 8,000 cycles
+   check-flat-timing      fail    func slow setup -0.066 ns (``u_apb_core/tfci_last_data``);
+                                  func fast hold -0.046 ns (``u_samp/input_data``); shift fast
+                                  hold -0.230 ns (``presetn`` to ``u_apb_slave``); insertion
+                                  4.465 ns and skew 0.696 ns at slow (limits 5.1 and 0.7)
+   check-utilisation      pass    partition 0.612, channels 40.00 and 39.90 um
+   ====================== ======= ===============================================================
+
+Flat timing reads the flow's SPEF files without sign-off's added
+capacitance, which is why its func setup miss is smaller. Its hold miss
+at the sample port registers comes from the port budgets, which flat
+timing counts from the mean arrival over the partitions' registers as
+well. The port registers inside the partitions (``sir``, ``tfs`` and
+``cfg``) spread over 0.3 ns at slow in all four copies (up to 0.395 ns),
+as in run 011: that is the partition's own tree, signed off at its level.

@@ -26,12 +26,15 @@ record says otherwise. Clocks are ideal until the clock tree is built.
                                                                                        010
    011   rake_top     b1bbdc2   GDS (router        -0.759   -49.622  -0.047  4,075     70    die 12.98 mm2
                                 violations left)
+   012   rake_top     c8c1796   GDS, patch,        +0.145   0.000    +0.043  3,086     1     die 12.98 mm2
+                                sign-off
    ===== ============ ========= ================== ======== ======== ======= ========= ===== ==================
 
-Runs 010 and 011: WNS, TNS and hold are the flow's own reports of the final
+Runs 010 to 012: WNS, TNS and hold are the flow's own reports of the final
 databases (``6_final.rpt``); for run 010 sign-off's ``slack`` passed every
-mode and corner. The DRC column of run 011 counts the router's own
-violations; sign-off's drc has not run on the top.
+mode and corner. The DRC column of runs 011 and 012 counts the router's own
+violations; sign-off's drc passed on the top's GDS of both runs (record
+012).
 
 * :doc:`001_first_synthesis`
 * :doc:`002_partition_placement`
@@ -44,3 +47,4 @@ violations; sign-off's drc has not run on the top.
 * :doc:`009_own_checks`
 * :doc:`010_partition_second_pass`
 * :doc:`011_top_second_pass`
+* :doc:`012_top_third_pass`

@@ -71,40 +71,80 @@ foreach synchroniser $patch_delayed_clears {
 }
 puts "patch: $delayed synchroniser clears delayed by $patch_clear_delay_cells cells each"
 
+# RESET BYPASS
+# In shift, presetn also reaches the APB side's registers through the bypass that test_mode
+# selects, and missed removal there by 0.23 ns at the fast corner (runs/012 sign-off). The bypass
+# gates get a chain of delay cells of their own; in functional use they pass the synchroniser.
+set bypassed 0
+foreach port $patch_delayed_bypass {
+  set net [[$block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match patch_clear_* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    error "patch: no bypass loads on $port"
+  }
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  for {set index 0} {$index < $patch_bypass_delay_cells} {incr index} {
+    set name "patch_bypass_${bypassed}_$index"
+    set cell [odb::dbInst_create $block $delay_master $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    [$cell findITerm X] connect $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr bypassed
+}
+puts "patch: bypass loads of $bypassed ports delayed by $patch_bypass_delay_cells cells each"
+
 # ANTENNAS
 # A diode goes beside every gate pin that check_antennas reports on the routed wires.
+proc add_antenna_diodes {report prefix} {
+  global block antenna_cell
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
+  set pin ""
+  set pins [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      dict set pins $pin 1
+    }
+  }
+  set diodes {}
+  foreach name [dict keys $pins] {
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $name]]] eq "NULL"} {
+      error "patch: antenna pin $name not found"
+    }
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master "${prefix}_[llength $diodes]"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    set group [[$iterm getInst] getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $diode
+    }
+    [$diode findITerm A] connect [$iterm getNet]
+    lappend diodes $diode
+  }
+  return $diodes
+}
+
 check_antennas -report_file build/flow/rake_top/5_4_antennas_before.rpt
-set channel [open build/flow/rake_top/5_4_antennas_before.rpt]
-set report [read $channel]
-close $channel
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-set diodes 0
-set pin ""
-set diode_pins [dict create]
-foreach line [split $report \n] {
-  if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
-    set pin $name
-  } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
-    dict set diode_pins $pin 1
-  }
-}
-foreach name [dict keys $diode_pins] {
-  set inst [$block findInst [file dirname $name]]
-  if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $name]]] eq "NULL"} {
-    error "patch: antenna pin $name not found"
-  }
-  lassign [$iterm getAvgXY] found x y
-  set diode [odb::dbInst_create $block $diode_master "patch_antenna_$diodes"]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  set group [[$iterm getInst] getGroup]
-  if {$group ne "NULL"} {
-    $group addInst $diode
-  }
-  [$diode findITerm A] connect [$iterm getNet]
-  incr diodes
-}
-puts "patch: $diodes antenna diodes"
+set diodes [add_antenna_diodes build/flow/rake_top/5_4_antennas_before.rpt patch_antenna]
+puts "patch: [llength $diodes] antenna diodes"
 
 # PLACEMENT
 set changed {}
@@ -194,6 +234,38 @@ global_connect
 detailed_route -output_drc build/flow/rake_top/5_4_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 if {![design_is_routed]} {
   error "patch: unrouted nets remain"
+}
+
+# FURTHER ANTENNA ROUNDS
+# Nets routed again above can break the rule afresh, so their pins get diodes and another route.
+for {set round 1} {$round < $patch_antenna_rounds && [check_antennas -report_file build/flow/rake_top/5_4_antennas_$round.rpt]} {incr round} {
+  remove_fillers
+  global_route -start_incremental -congestion_iterations $route_congestion_iterations -allow_congestion
+  set diodes [add_antenna_diodes build/flow/rake_top/5_4_antennas_$round.rpt patch_antenna_$round]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  join_bands
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_connect
+  foreach diode $diodes {
+    set net [[$diode findITerm A] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "patch: antenna round $round, [llength $diodes] diodes"
+  global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route -output_drc build/flow/rake_top/5_4_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
 check_antennas -report_file build/flow/rake_top/5_4_antennas.rpt
 report_design_area

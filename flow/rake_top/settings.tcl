@@ -121,18 +121,22 @@ set route_threads 8
 
 # PATCH
 set patch_hold_margin 0.05
+set patch_late_capacitance 1.12
+set patch_antenna_rounds 2
 set patch_delayed_clears {u_reset/u_core_sync u_reset/u_apb_sync u_reset/u_apb_core_sync}
 set patch_delay_cell sg13g2_dlygate4sd3_1
 set patch_clear_delay_cells 3
+set patch_delayed_bypass {presetn}
+set patch_bypass_delay_cells 2
 # Nets that the router left in shorts on TopMetal1 over u_part1 (runs/012), and the path that each
 # takes instead: layers and box in um, from the south band up TopMetal1 between two supply straps,
 # along a strip of u_part1 and into the vertical channel.
 set patch_guides {
   {cfg_wdata\[14\]} {
-    {{Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} 2095.2 64.8 2124.0 86.4}
-    {{TopMetal1} 2095.2 64.8 2116.8 540.0}
-    {{Metal5} 1864.8 518.4 2116.8 540.0}
-    {{Metal1 Metal2 Metal3 Metal4 Metal5} 1864.8 518.4 1879.2 540.0}
+    {{Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} 2095.2 64.8 2152.8 86.4}
+    {{TopMetal1} 2131.2 64.8 2152.8 540.0}
+    {{Metal5} 1864.8 518.4 2152.8 540.0}
+    {{Metal1 Metal2 Metal3 Metal4 Metal5} 1864.8 511.2 1879.2 547.2}
   }
   net25170 {
     {{Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} 2095.2 57.6 2124.0 86.4}

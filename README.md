@@ -20,10 +20,14 @@ freeze). The partition is taken to GDS by the committed flow (`make
 part-final`: placement, clock tree, routing, an ECO that reroutes the whole
 partition, and a patch stage on the routed database), and its whole
 sign-off run ends in **SIGNOFF PASS** (run 010, figures in
-`runs/signoff.csv`). The top is placed, has its clock tree and has been routed
-(run 011), with global-route overflow and detailed-routing violations
-left and no sign-off run yet. Open items are listed below, in
-`signoff/pending` and in the run records.
+`runs/signoff.csv`). The top is taken to GDS by `make top-final` (clock
+tree with reset chains and planned repeaters, repair on global routes,
+routing and a patch stage), and its whole sign-off run (run 012) ends in
+**SIGNOFF FAIL**: one short on TopMetal1, four antenna nets, slews and
+capacitances a little over their limits, setup and removal misses, and the
+gate-level runs from random starts, which sign-off cannot serve at this
+level (a `tool:` row). Open items are listed below, in `signoff/pending`
+and in the run records.
 
 ## Targets and results
 
@@ -40,8 +44,8 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed, none open (whole run with `--record`; runs/signoff.csv) | 010, `b1bbdc2` | met |
 | partition gate-level bench | passes from three random starts and all ones | gatesim 8 of 8 | 010, `b1bbdc2` | met |
 | partition static IR drop | 2.0% | ir 2 of 2 | 010, `b1bbdc2` | met |
-| clock insertion and skew over the four partitions | 5.1 ns, 0.7 ns | 4.491 ns and 0.623 ns over 25,360 partition flops (flat timing of the routed top and partitions, slow); the partition's own spread 0.654 ns | 011, `b1bbdc2` | met |
-| top | routed, SIGNOFF PASS | routed with 70 TopMetal1 shorts at the partitions' supply straps and 168 antenna nets; setup -0.759 ns, hold -0.047 ns (flow's own extraction); global-route overflow 4,075; no sign-off run | 011, `b1bbdc2` | open |
+| clock insertion and skew over the four partitions | 5.1 ns, 0.7 ns | 4.465 ns and 0.696 ns over 25,360 partition flops (flat timing of the routed top and partitions, slow); the partition's own spread 0.654 ns | 012, `c8c1796` | met |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL (whole run with `--record`): slack func setup -0.528 ns, recovery -0.176 ns, shift removal -0.231 ns; 21 slew and 26 capacitance pins over; 1 short (routing, lvs); 4 antenna nets; gatesim from random starts (`tool:` row); drc, ir, power, equiv, rtl, clocks, crossings, levels pass | 012, `c8c1796` | open (signoff/pending) |
 | die outline | aspect 1.0 to 1.3, channels at most 40 um | 3,763.36 x 3,449.46 um (1.09), channels 40 and 39.9 um | 008, `a57a0bc` | met |
 | partition outline | 53% starting utilisation, aspect 1.0 to 1.3 | 1,650 x 1,542.24 um (1.07), 53.2% at the floorplan | 007, `a57a0bc` | derived |
 | sample interval | 13 cycles | 13 | bench workload, 005 | met |
@@ -52,11 +56,11 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | mutants, top | 85% of 30, 70% of 20 | 24 of 30, control met | CI, `a57a0bc` | general draw pending (signoff/pending) |
 | size | estimates 17,000 a partition and 15,000 the top | 33,431 a partition, 26,160 the top, 159,884 in all | 006, `43f3d31` | reported |
 | sky130 reference | same RTL, macros and clock-gate cell | 134,955 cells, 68 macros, 120 sdlclkp gates | 006, `43f3d31` | met |
-| IHP against sky130 TPC stream | identical over one slot | 256 words identical over the workload (synthesised netlists) | 006, `43f3d31` | met on synthesised netlists; routed top not run |
-| scan shift | every chain | partition: 4 chains of 1,585 flops pass (routed, patched); top: 6 chains pass through the routed top and partitions | 010, 011, `b1bbdc2` | met |
-| four-state run | no unknown control output after reset | all known over 8,000 cycles, routed top and partition netlists | 011, `b1bbdc2` | met |
-| utilisation and channels | partition 53% at the floorplan (own check: 50 to 70% later), channels at most 40 um | 53.2% at the floorplan, 0.612 routed; channels 40.00 and 39.90 um | 011, `b1bbdc2` | met |
-| flat timing across the hierarchy | setup and hold at slow and fast, both modes | func at slow: setup -1.012 ns, hold -0.124 ns; func at fast: hold -0.135 ns; shift at slow: setup -8.292 ns (reset synchronisers), hold -0.753 ns; shift at fast: setup -3.740 ns, hold -0.556 ns | 011, `b1bbdc2` | open |
+| IHP against sky130 TPC stream | identical over one slot | TPC_RESULT | 012, `c8c1796` | TPC_STATE |
+| scan shift | every chain | partition: 4 chains of 1,585 flops pass (routed, patched); top: 6 chains (32,167 flops) pass through the routed top and partitions | 010, 012, `c8c1796` | met |
+| four-state run | no unknown control output after reset | all known over 8,000 cycles, routed top and partition netlists | 012, `c8c1796` | met |
+| utilisation and channels | partition 53% at the floorplan (own check: 50 to 70% later), channels at most 40 um | 53.2% at the floorplan, 0.612 routed; channels 40.00 and 39.90 um | 012, `c8c1796` | met |
+| flat timing across the hierarchy | setup and hold at slow and fast, both modes | func at slow: setup -0.066 ns, hold +0.014 ns; func at fast: hold -0.046 ns (sample port registers); shift at slow: setup +20.514 ns, hold +0.014 ns; shift at fast: hold -0.230 ns (presetn to the APB side); 12 port-register groups inside the partitions spread over 0.3 ns | 012, `c8c1796` | open |
 
 ## Documents
 
@@ -101,9 +105,9 @@ The test command that CI runs (`.ci/run`) is
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the partition's flow through placement with its scan chains
 stitched, the floorplan and scan check (with its four bad cases, which must
-fail), and `signoff run --early` at both levels. It took 33 minutes (1,993 s) on a
-clean checkout of commit `b1bbdc2` with an empty HOME (15 cores, shared
-with other runs), against an aim of 20. Other targets:
+fail), and `signoff run --early` at both levels. It took 39 minutes (2,353 s) on a
+clean checkout of commit `c8c1796` with an empty HOME (15 cores, shared
+with a sign-off run and other checks), against an aim of 20. Other targets:
 
     make part-final                      # partition to GDS (build/flow/rake_part/6_final.gds)
     make top-views                       # the partition's abstract, timing views and clock insertion for the top
