@@ -262,7 +262,8 @@ for {set round 1} {$round < $patch_antenna_rounds && [check_antennas -report_fil
     }
   }
   puts "patch: antenna round $round, [llength $diodes] diodes"
-  global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion
+  global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file build/flow/rake_top/5_4_congestion_$round.rpt
   filler_placement $::env(FILL_CELLS)
   global_connect
   detailed_route -output_drc build/flow/rake_top/5_4_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
