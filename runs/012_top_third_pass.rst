@@ -137,7 +137,13 @@ Sign-off of run 012
 -------------------
 
 ``signoff run signoff/rake_top.toml -j 8 --record`` on this layout
-(commit ``c8c1796``):
+(commit ``c8c1796``) took 128 minutes, drc 7,651 s of it, and recorded the
+top's figures in ``runs/signoff.csv``::
+
+    SIGNOFF FAIL rake_top (not signed off): 23 passed; failed: gatesim, routing,
+      antenna, lvs, slack, electrical; open: mutants
+    figures: ... cell_area_um2=7.8372e+05 wire_length_um=4.7645e+06 power_mw=103.96
+      setup_slack_ns=-0.52822 hold_slack_ns=-0.2312 timed_endpoints=29521
 
 .. table:: Sign-off of run 011 against run 012
 
@@ -160,7 +166,8 @@ Sign-off of run 012
    =========== ============================= =============================
 
 Placement, grid, equiv, rtl, parasitics, corners, macros, coverage,
-constrained, exceptions, clocks, sdc, power and ir passed in both.
+constrained, exceptions, clocks, sdc, power, ir, drc, levels and goals
+passed in both.
 
 The setup and recovery misses sit on long wires that the patch repaired
 against its own extraction. On the same SPEF, sign-off loads
@@ -170,6 +177,49 @@ The patch now scales the extraction by 1.12 before repair, as the
 partition's ECO does. The removal miss is ``presetn`` through the reset
 bypass to ``u_apb_slave``'s registers, in ``shift`` only; the patch now
 puts two delay cells ahead of the bypass gates as well.
+
+Second patch
+------------
+
+The patch stage was then run again from the same routed database with
+its extraction scaled by 1.12, two delay cells ahead of ``presetn``'s
+bypass gates, a second antenna round and the guide of ``cfg_wdata[14]``
+moved one supply strap east (commit ``f92bd77``). From
+``build/flow/rake_top/5_4_patch.log``::
+
+    patch: bypass loads of 1 ports delayed by 2 cells each
+    patch: 233 antenna diodes
+    patch: 309 cells added or resized
+    patch: antenna round 1, 8 diodes
+
+Repair on the scaled wires took slow setup from -1.082 ns to +0.070 ns;
+the final report gives +0.343 ns at slow and +0.024 ns of hold at fast.
+Routing again ended with ``cfg_wdata[14]`` on VSS at the same strap, and
+two antenna nets. A partial sign-off run on this layout
+(``--only parasitics,slack,electrical,antenna,routing,lvs``, out folder
+``build/signoff/rake_top_patch2``) gave:
+
+.. table:: Whole run against the partial run after the second patch
+
+   =========== ===================================== =====================================
+   check       whole run (first patch)               partial run (second patch)
+   =========== ===================================== =====================================
+   slack       38 of 42; setup -0.528, recovery      41 of 42; setup -0.284 ns (62
+               -0.176, shift removal -0.231 ns       endpoints, the same path)
+   electrical  12 of 19; 21 slew and 26 capacitance  14 of 19; no slew, 14 capacitance
+               pins over; 58 ports without buffer    pins over (worst 372.4 fF); 57 ports
+                                                     without buffer
+   antenna     4 nets                                2 nets
+   routing     1 short                               1 short
+   lvs         1 merged net                          1 merged net (the same short)
+   =========== ===================================== =====================================
+
+The capacitance misses are at buffers that the patch adds and routes only
+afterwards, on wires longer than its estimate. The ports without a buffer
+are the output port registers, which drive their pins directly as the
+architecture asks, the scan ports, which go straight to the partitions'
+scan pins, and ``pclk`` at its clock gate: the top flow places no port
+buffers yet. The whole run above stays the top's recorded sign-off.
 
 Own checks
 ----------
@@ -192,6 +242,12 @@ beside it):
                                   4.465 ns and skew 0.696 ns at slow (limits 5.1 and 0.7)
    check-utilisation      pass    partition 0.612, channels 40.00 and 39.90 um
    ====================== ======= ===============================================================
+
+The TPC stream comparison ran on the routed netlists for the first time
+(``make tpc-compare`` with this layout's ``6_final.v`` and the patched
+partition's, against the sky130 synthesised netlists rebuilt by ``make
+sky130-synth``): 256 TPC words identical from edge 48,940 to 1,084,378,
+no bench error, 117 minutes.
 
 Flat timing reads the flow's SPEF files without sign-off's added
 capacitance, which is why its func setup miss is smaller. Its hold miss

@@ -45,7 +45,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | partition gate-level bench | passes from three random starts and all ones | gatesim 8 of 8 | 010, `b1bbdc2` | met |
 | partition static IR drop | 2.0% | ir 2 of 2 | 010, `b1bbdc2` | met |
 | clock insertion and skew over the four partitions | 5.1 ns, 0.7 ns | 4.465 ns and 0.696 ns over 25,360 partition flops (flat timing of the routed top and partitions, slow); the partition's own spread 0.654 ns | 012, `c8c1796` | met |
-| top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL (whole run with `--record`): slack func setup -0.528 ns, recovery -0.176 ns, shift removal -0.231 ns; 21 slew and 26 capacitance pins over; 1 short (routing, lvs); 4 antenna nets; gatesim from random starts (`tool:` row); drc, ir, power, equiv, rtl, clocks, crossings, levels pass | 012, `c8c1796` | open (signoff/pending) |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL (whole run with `--record`): slack func setup -0.528 ns, recovery -0.176 ns, shift removal -0.231 ns; 21 slew and 26 capacitance pins over, 58 ports without a buffer; 1 short (routing, lvs); 4 antenna nets; gatesim from random starts (`tool:` row); drc, ir, power, equiv, rtl, clocks, crossings, levels pass. After a second patch (partial run): setup -0.284 ns the only slack miss, no slew over, 14 capacitance pins, 2 antenna nets, 1 short | 012, `c8c1796`, `f92bd77` | open (signoff/pending) |
 | die outline | aspect 1.0 to 1.3, channels at most 40 um | 3,763.36 x 3,449.46 um (1.09), channels 40 and 39.9 um | 008, `a57a0bc` | met |
 | partition outline | 53% starting utilisation, aspect 1.0 to 1.3 | 1,650 x 1,542.24 um (1.07), 53.2% at the floorplan | 007, `a57a0bc` | derived |
 | sample interval | 13 cycles | 13 | bench workload, 005 | met |
@@ -56,7 +56,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | mutants, top | 85% of 30, 70% of 20 | 24 of 30, control met | CI, `a57a0bc` | general draw pending (signoff/pending) |
 | size | estimates 17,000 a partition and 15,000 the top | 33,431 a partition, 26,160 the top, 159,884 in all | 006, `43f3d31` | reported |
 | sky130 reference | same RTL, macros and clock-gate cell | 134,955 cells, 68 macros, 120 sdlclkp gates | 006, `43f3d31` | met |
-| IHP against sky130 TPC stream | identical over one slot | TPC_RESULT | 012, `c8c1796` | TPC_STATE |
+| IHP against sky130 TPC stream | identical over one slot | 256 TPC words identical over the workload, routed IHP netlists (top of run 012, partition of run 010) against the sky130 synthesised netlists | 012, `c8c1796` | met |
 | scan shift | every chain | partition: 4 chains of 1,585 flops pass (routed, patched); top: 6 chains (32,167 flops) pass through the routed top and partitions | 010, 012, `c8c1796` | met |
 | four-state run | no unknown control output after reset | all known over 8,000 cycles, routed top and partition netlists | 012, `c8c1796` | met |
 | utilisation and channels | partition 53% at the floorplan (own check: 50 to 70% later), channels at most 40 um | 53.2% at the floorplan, 0.612 routed; channels 40.00 and 39.90 um | 012, `c8c1796` | met |
