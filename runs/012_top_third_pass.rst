@@ -71,8 +71,8 @@ Changes
   ``sg13g2_buf_8`` of their own (17 buffers, ``flow/rake_top/cts.tcl``).
 * Repeaters. Long nets with one load get repeaters before the clock
   stage's repair (``plan_repeaters`` in ``flow/rake_top/load.tcl``): 806
-  repeaters on 398 nets of over 900 um, among them every lane, whose two
-  end buffers had 3.4 mm of wire between them.
+  repeaters on 398 nets of over 900 um, among them the lanes, whose two
+  end buffers had up to 3.4 mm of wire between them.
 * Repair on global routes. Stage ``5_0_repair`` routes globally, repairs
   on the global routes and legalises; stage ``5_1_grt`` routes the
   repaired database afresh. Metal2 and Metal3 adjustments went from 0.65
@@ -114,7 +114,8 @@ crowded middle (x about 2,105 um) to repeaters in the vertical channel.
 Patch stage
 -----------
 
-From ``build/flow/rake_top/5_4_patch.log`` (the run that sign-off judged)::
+From the first patch's log (``build/flow/rake_top/5_4_patch.log``, since
+replaced by the second patch's), the layout that the whole run judged::
 
     patch: 3 synchroniser clears delayed by 3 cells each
     patch: 224 antenna diodes
@@ -249,10 +250,11 @@ partition's, against the sky130 synthesised netlists rebuilt by ``make
 sky130-synth``): 256 TPC words identical from edge 48,940 to 1,084,378,
 no bench error, 117 minutes.
 
-Flat timing reads the flow's SPEF files without sign-off's added
-capacitance, which is why its func setup miss is smaller. Its hold miss
-at the sample port registers comes from the port budgets, which flat
-timing counts from the mean arrival over the partitions' registers as
-well. The port registers inside the partitions (``sir``, ``tfs`` and
+Flat timing reads the flow's SPEF files as the flow's timer does, which
+likely explains why its func setup miss is smaller than sign-off's. Its
+hold miss at the sample port registers does not show in sign-off, which
+passes hold in ``func``; flat timing counts the port budgets from the mean
+arrival over the partitions' registers as well, which is the likely
+difference, not checked further. The port registers inside the partitions (``sir``, ``tfs`` and
 ``cfg``) spread over 0.3 ns at slow in all four copies (up to 0.395 ns),
 as in run 011: that is the partition's own tree, signed off at its level.
