@@ -105,9 +105,9 @@ The test command that CI runs (`.ci/run`) is
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the partition's flow through placement with its scan chains
 stitched, the floorplan and scan check (with its four bad cases, which must
-fail), and `signoff run --early` at both levels. It took 39 minutes (2,353 s) on a
-clean checkout of commit `c8c1796` with an empty HOME (15 cores, shared
-with a sign-off run and other checks), against an aim of 20. Other targets:
+fail), and `signoff run --early` at both levels. It took 27 minutes (1,630 s) on a
+clean checkout of commit `61a271f` with an empty HOME (15 cores, with no
+other run beside it), against an aim of 20. Other targets:
 
     make part-final                      # partition to GDS (build/flow/rake_part/6_final.gds)
     make top-views                       # the partition's abstract, timing views and clock insertion for the top
