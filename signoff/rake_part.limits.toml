@@ -20,3 +20,9 @@ name = ["clk"]
 modes = ["func"]
 period_ns = 10.016
 uncertainty_ns = [0.05, 0.30]
+
+# Outline fixed at RTL freeze: 1,650 x 1,542.24 um, 53% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+min = 2544000
+max = 2545500

@@ -79,3 +79,9 @@ max = 13
 [[goal]]
 figure = "bench_tpc_latency_cycles"
 max = 13
+
+# Outline fixed at RTL freeze: 3,763.36 x 3,449.46 um (aspect 1.09)
+[[goal]]
+figure = "die_area_um2"
+min = 12981000
+max = 12982000
