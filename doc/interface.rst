@@ -150,7 +150,8 @@ stops at the first with ENABLE clear. Finger fields and ENABLE are read at
 the start of each round, a code number at each reload of a code generator,
 and a new offset takes effect within 5 cycles of the write. An active user sends soft symbols,
 TFCI soft values and SIR words, and only active users do. Fields other
-than ENABLE in ``U_CTRL`` apply from the next value formed.
+than ENABLE in ``U_CTRL`` apply from the next value formed. ``TFCI_LAST``
+of a user changes one cycle after its word leaves on ``tfci_``.
 
 Where requests meet
 -------------------

@@ -422,3 +422,21 @@ moved into the TPC unit), and ``43f3d31`` changed only a sky130 wrapper.
 Both levels' layouts, sign-off runs and the reference synthesis are built
 from this RTL. The outline that 53% starting utilisation gives is derived
 in :doc:`floorplan`.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes were made after the freeze, each for a failure in the top's
+whole sign-off run of run 012.
+
+* Every clock gate is held open while its domain's reset is asserted
+  (``rst_n`` of ``rake_clock_gate``, in both kits' wrappers). In the
+  gate-level runs from random starts, a partition whose reset synchroniser
+  started at 0 gave its registers no clear edge, so those behind a closed
+  gate kept their random start (``u_part0`` kept ``user_enable`` at 1011
+  and refused writes). With the gate open, the first clock edges during
+  reset clear every gated register from any start.
+* The TFCI decoder's result is registered once in the APB core before
+  the per-user ``TFCI_LAST`` decode. The path from the decoder in the north
+  band to those registers in the south band missed setup by 0.528 ns.
+  ``TFCI_LAST`` now changes one cycle after the word leaves on ``tfci_``.

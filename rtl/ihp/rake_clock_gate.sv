@@ -1,6 +1,7 @@
 // Integrated clock gate on the IHP latch-based gating cell.
 module rake_clock_gate (
   input  logic clk,
+  input  logic rst_n,
   input  logic en,
   input  logic test_en,
   output logic gclk
@@ -8,7 +9,7 @@ module rake_clock_gate (
 
   sg13g2_slgcp_1 u_gate (
     .CLK  (clk),
-    .GATE (en),
+    .GATE (en || !rst_n),
     .SCE  (test_en),
     .GCLK (gclk)
   );

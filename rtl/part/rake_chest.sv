@@ -141,6 +141,7 @@ module rake_chest
 
   rake_clock_gate u_ring_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (s4_visit),
     .test_en (scan_en),
     .gclk    (ring_clk)

@@ -3,6 +3,7 @@ module rake_code_gen
   import rake_pkg::*;
 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
 
   // STEP
@@ -39,6 +40,7 @@ module rake_code_gen
 
   rake_clock_gate u_step_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (step),
     .test_en (scan_en),
     .gclk    (step_clk)

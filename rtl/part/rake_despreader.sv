@@ -207,6 +207,7 @@ module rake_despreader
 
   rake_clock_gate u_ring_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (chip_visit),
     .test_en (scan_en),
     .gclk    (ring_clk)

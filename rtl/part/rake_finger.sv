@@ -66,6 +66,7 @@ module rake_finger
   // CODE GENERATOR
   rake_code_gen u_code (
     .clk         (clk),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .step        (code_step),
     .load        (code_load),

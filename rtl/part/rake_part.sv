@@ -292,6 +292,7 @@ module rake_part
 
   rake_clock_gate u_port_gate (
     .clk     (clk),
+    .rst_n   (core_rst_n),
     .en      (dsp_sir_valid | dsp_tfs_valid),
     .test_en (scan_en),
     .gclk    (port_clk)

@@ -156,6 +156,7 @@ module rake_part_dsp
 
   rake_clock_gate u_despread_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (despread_busy | estimate_busy),
     .test_en (scan_en),
     .gclk    (despread_clk)
@@ -163,6 +164,7 @@ module rake_part_dsp
 
   rake_clock_gate u_combine_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (combine_busy | sir_busy),
     .test_en (scan_en),
     .gclk    (combine_clk)

@@ -88,6 +88,7 @@ module rake_part_regs
 
   rake_clock_gate u_user_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (|{ctrl_write, offset_write, code_write}),
     .test_en (scan_en),
     .gclk    (user_clk)
@@ -136,6 +137,7 @@ module rake_part_regs
 
   rake_clock_gate u_finger_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (|finger_write),
     .test_en (scan_en),
     .gclk    (finger_clk)
@@ -167,6 +169,7 @@ module rake_part_regs
 
   rake_clock_gate u_pilot_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (|pilot_write),
     .test_en (scan_en),
     .gclk    (pilot_clk)

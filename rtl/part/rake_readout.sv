@@ -268,6 +268,7 @@ module rake_readout
   // READOUT CLOCK
   rake_clock_gate u_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (issue | stage1_valid | stage2_valid | skid_fill | port_fill),
     .test_en (scan_en),
     .gclk    (readout_clk)

@@ -40,6 +40,7 @@ module rake_samp_ctrl
 
   rake_clock_gate u_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (accept),
     .test_en (scan_en),
     .gclk    (sample_clk)

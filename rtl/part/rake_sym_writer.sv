@@ -137,6 +137,7 @@ module rake_sym_writer
     // Writer state and frame records, clocked only on this user's values
     rake_clock_gate u_state_gate (
       .clk     (clk),
+      .rst_n   (rst_n),
       .en      (hit),
       .test_en (scan_en),
       .gclk    (state_clk)

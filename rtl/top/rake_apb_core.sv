@@ -69,6 +69,9 @@ module rake_apb_core
   logic [31:0]            scratch;
   logic                   last_clk;
   logic [9:0]             tfci_last_data [USERS];
+  logic                   tfci_done_q;
+  logic [3:0]             tfci_done_user_q;
+  logic [9:0]             tfci_done_data_q;
   logic                   tfci_last_valid [USERS];
 
   // REQUEST SYNCHRONISER
@@ -88,6 +91,7 @@ module rake_apb_core
   // TRANSFER CLOCK
   rake_clock_gate u_gate_transfer (
     .clk     (clk),
+    .rst_n   (link_rst_n),
     .en      (start || response_load),
     .test_en (scan_en),
     .gclk    (transfer_clk)
@@ -217,6 +221,7 @@ module rake_apb_core
 
   rake_clock_gate u_gate_global (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (scratch_write),
     .test_en (scan_en),
     .gclk    (global_clk)
@@ -237,9 +242,24 @@ module rake_apb_core
   assign target_wdata = request_wdata[TARGET_W-1:0];
 
   // LAST TFCI WORDS
+  // The decoder sits in the north band, about 3 mm of wire away, so its result
+  // is registered once before the per-user decode.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tfci_done_q <= 1'b0;
+      tfci_done_user_q <= '0;
+      tfci_done_data_q <= '0;
+    end else begin
+      tfci_done_q <= tfci_done;
+      tfci_done_user_q <= tfci_done_user;
+      tfci_done_data_q <= tfci_done_data;
+    end
+  end
+
   rake_clock_gate u_gate_last (
     .clk     (clk),
-    .en      (tfci_done),
+    .rst_n   (rst_n),
+    .en      (tfci_done_q),
     .test_en (scan_en),
     .gclk    (last_clk)
   );
@@ -252,8 +272,8 @@ module rake_apb_core
       end
     end else begin
       for (int user = 0; user < USERS; user++) begin
-        if (tfci_done && tfci_done_user == 4'(user)) begin
-          tfci_last_data[user] <= tfci_done_data;
+        if (tfci_done_q && tfci_done_user_q == 4'(user)) begin
+          tfci_last_data[user] <= tfci_done_data_q;
           tfci_last_valid[user] <= 1'b1;
         end
       end

@@ -107,6 +107,7 @@ module rake_apb_slave (
   // REQUEST REGISTERS
   rake_clock_gate u_gate_request (
     .clk     (pclk),
+    .rst_n   (rst_n),
     .en      (start),
     .test_en (scan_en),
     .gclk    (request_clk)

@@ -1,6 +1,7 @@
 // 32-point fast Hadamard transform, one constant-geometry stage a cycle.
 module rake_fht (
   input  logic                   clk,
+  input  logic                   rst_n,
   input  logic                   scan_en,
 
   input  logic                   load,
@@ -29,6 +30,7 @@ module rake_fht (
   // REGISTERS
   rake_clock_gate u_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (load || stage),
     .test_en (scan_en),
     .gclk    (fht_clk)

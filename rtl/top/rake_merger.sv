@@ -36,6 +36,7 @@ module rake_merger
   // SLICE DATA CLOCK
   rake_clock_gate u_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (slice_load != '0 || port_load),
     .test_en (scan_en),
     .gclk    (data_clk)

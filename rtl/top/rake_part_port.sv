@@ -100,6 +100,7 @@ module rake_part_port
   // only with their valid. Sample and register fields go to the partition and hold.
   rake_clock_gate u_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (bcast_valid || cfg_issue || part_sir_valid || part_tfs_valid || sym_load),
     .test_en (scan_en),
     .gclk    (band_clk)

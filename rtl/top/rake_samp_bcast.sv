@@ -37,6 +37,7 @@ module rake_samp_bcast
   // SAMPLE CLOCK
   rake_clock_gate u_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (input_valid),
     .test_en (scan_en),
     .gclk    (sample_clk)

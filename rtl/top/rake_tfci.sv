@@ -135,6 +135,7 @@ module rake_tfci
 
     rake_clock_gate u_gate (
       .clk     (clk),
+      .rst_n   (rst_n),
       .en      (write || rotate),
       .test_en (scan_en),
       .gclk    (store_clk)
@@ -170,6 +171,7 @@ module rake_tfci
 
   rake_clock_gate u_gate_queue (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (complete != '0),
     .test_en (scan_en),
     .gclk    (queue_clk)
@@ -244,6 +246,7 @@ module rake_tfci
   // DECODER CLOCK
   rake_clock_gate u_gate_decoder (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (start || gather || scan || best_load || done),
     .test_en (scan_en),
     .gclk    (decoder_clk)
@@ -291,6 +294,7 @@ module rake_tfci
   // TRANSFORM
   rake_fht u_fht (
     .clk        (clk),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .load       (fht_load),
     .load_value (load_value),

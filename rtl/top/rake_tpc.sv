@@ -71,6 +71,7 @@ module rake_tpc
   // The targets sit beside the decision pipeline, so that only the register bus crosses the die.
   rake_clock_gate u_gate_target (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (target_write),
     .test_en (scan_en),
     .gclk    (target_clk)
@@ -115,6 +116,7 @@ module rake_tpc
   // Entry clock of all five queues
   rake_clock_gate u_gate_queue (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (enqueue != '0),
     .test_en (scan_en),
     .gclk    (queue_clk)
@@ -183,6 +185,7 @@ module rake_tpc
   // is read only in the cycle after its valid. Only the port registers hold their value.
   rake_clock_gate u_gate_pipeline (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (take || input_valid || partial_valid || product_valid || decision_valid),
     .test_en (scan_en),
     .gclk    (pipeline_clk)
