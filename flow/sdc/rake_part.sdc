@@ -44,8 +44,12 @@ set_load 0.010 [all_outputs]
 # channel (up to 800 um, 2.5 ns) and the skew between the two levels' trees (0.7 ns) take about
 # 40% of the period, so 4.0 ns goes outside and the partition's own port register keeps 6.0 ns.
 # Shift takes 25% of its period on every port.
+# The same 0.7 ns between the trees bounds the minimum side. The partition's port register may clock
+# that much after the top's register at the other end, so every input and output keeps 0.7 ns of
+# hold margin here, and the top's clock-to-output and wire come on top of it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set level_skew 0.7
 
 if {$mode eq "shift"} {
   set budget [expr {0.25 * $period}]
@@ -54,6 +58,6 @@ if {$mode eq "shift"} {
 }
 
 set_input_delay {*}$outside -max $budget [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min [expr {-$level_skew}] [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $budget [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
+set_output_delay {*}$outside -min [expr {-$level_skew}] [all_outputs]
