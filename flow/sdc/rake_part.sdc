@@ -59,5 +59,7 @@ if {$mode eq "shift"} {
 
 set_input_delay {*}$outside -max $budget [all_inputs -no_clocks]
 set_input_delay {*}$outside -min [expr {-$level_skew}] [all_inputs -no_clocks]
+# rst_n is asynchronous and test_mode and scan_en stand still, so they keep a minimum of zero.
+set_input_delay {*}$outside -min 0.0 [get_ports {rst_n test_mode scan_en}]
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min [expr {-$level_skew}] [all_outputs]
