@@ -23,6 +23,7 @@
     "rtl/part/rake_user_timing.sv",
     "rtl/top/rake_apb_core.sv",
     "rtl/top/rake_apb_slave.sv",
+    "rtl/top/rake_bus_join.sv",
     "rtl/top/rake_fht.sv",
     "rtl/top/rake_merger.sv",
     "rtl/top/rake_part_port.sv",

@@ -282,9 +282,17 @@ dict for {band entry} $entries {
 }
 
 # APB CLOCK
-# pclk keeps its port net for the clock gate and a buffer at the middle of its flops, each with a
-# tree of its own.
-set apb_net [[$block findBTerm pclk] getNet]
+# pclk meets a buffer at its pin, as every switching port does. That buffer's net feeds the clock
+# gate and a buffer at the middle of the flops, each with a tree of its own.
+set apb_port [$block findBTerm pclk]
+set apb_loads [[$apb_port getNet] getITerms]
+set pin_box [$apb_port getBBox]
+set apb_net [add_buffer port_pclk $clock_trunk_buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+  [expr {$core_margin_y + 5.0}] [$apb_port getNet]]
+foreach iterm $apb_loads {
+  $iterm disconnect
+  $iterm connect $apb_net
+}
 set apb_flops {}
 foreach iterm [$apb_net getITerms] {
   set inst [$iterm getInst]

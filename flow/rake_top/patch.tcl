@@ -205,30 +205,6 @@ puts "patch: wires of [dict size $touched] nets removed, $shorts of them named b
 global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file build/flow/rake_top/5_4_congestion.rpt
 
-# GUIDES
-# Global routing leads a few nets from the south band's crowded middle across the lowest rows of
-# u_part1, where only TopMetal1 runs and crosses the supply straps (runs/012). Those nets take
-# TopMetal1 up to a strip and the strip across to the vertical channel instead.
-set tech [$block getTech]
-foreach {name boxes} $patch_guides {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "patch: guided net $name not found"
-  }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach box $boxes {
-    lassign $box layers x0 y0 x1 y1
-    set rect [odb::Rect r [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-    foreach layer $layers {
-      set tech_layer [$tech findLayer $layer]
-      odb::dbGuide_create $net $tech_layer $tech_layer $rect 0
-    }
-  }
-}
-puts "patch: [expr {[llength $patch_guides] / 2}] nets guided through the strips"
-
 filler_placement $::env(FILL_CELLS)
 global_connect
 detailed_route -output_drc build/flow/rake_top/5_4_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
@@ -237,7 +213,8 @@ if {![design_is_routed]} {
 }
 
 # FURTHER ANTENNA ROUNDS
-# Nets routed again above can break the rule afresh, so their pins get diodes and another route.
+# Nets routed again above can break the rule afresh, so their pins get diodes and another route,
+# until the last route leaves no violation.
 for {set round 1} {$round < $patch_antenna_rounds && [check_antennas -report_file build/flow/rake_top/5_4_antennas_$round.rpt]} {incr round} {
   remove_fillers
   global_route -start_incremental -congestion_iterations $route_congestion_iterations -allow_congestion
@@ -268,7 +245,9 @@ for {set round 1} {$round < $patch_antenna_rounds && [check_antennas -report_fil
   global_connect
   detailed_route -output_drc build/flow/rake_top/5_4_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
-check_antennas -report_file build/flow/rake_top/5_4_antennas.rpt
+if {[check_antennas -report_file build/flow/rake_top/5_4_antennas.rpt]} {
+  puts "patch: antenna violations remain after $patch_antenna_rounds rounds"
+}
 report_design_area
 
 write_db build/flow/rake_top/5_4_patch.odb

@@ -89,7 +89,8 @@ proc place_edge {edge groups start} {
 
 # SIGNAL PINS
 set placed {}
-foreach {edge centre} [list west $channel_y east $channel_y north $channel_x south $channel_x] {
+set south_centre [expr {$south_pin_centre eq "" ? $channel_x : $south_pin_centre}]
+foreach {edge centre} [list west $channel_y east $channel_y north $channel_x south $south_centre] {
   set groups [dict get $pin_groups $edge]
   lassign [place_edge $edge $groups [expr {$centre - [edge_span $edge $groups] / 2.0}]] names end
   lappend placed {*}$names

@@ -41,8 +41,8 @@ set partition_clock clk
 # BANDS
 # rake_top stands for the top's own gates, which decode the TFCI unit's release for the ports.
 set band_units {
-  west  {u_samp u_port0 u_port2}
-  east  {u_merger u_port1 u_port3}
+  west  {u_samp u_port0 u_port2 u_join_west}
+  east  {u_merger u_port1 u_port3 u_join_east}
   north {u_tfci u_tpc rake_top}
   south {u_apb_core u_apb_slave u_reset}
 }
@@ -62,6 +62,8 @@ set pin_groups {
   corner {{clk rst_n}}
 }
 set corner_offset 20.0
+# The south groups centre on this x in um, or on the vertical channel when it is empty.
+set south_pin_centre {}
 
 # GRID
 set rail_width 0.44
@@ -87,6 +89,7 @@ set place_density 0.6
 set layer_adjustment 0.3
 
 # REPAIR
+set port_buffer sg13g2_buf_4
 set steer_buffer sg13g2_buf_8
 # Crossing nets a lane takes: the horizontal channel's Metal3 and Metal5 offer about 130 tracks
 # after the adjustments, shared with the clock trunk and the channel's own repeaters, and a strip
@@ -122,27 +125,9 @@ set route_threads 8
 # PATCH
 set patch_hold_margin 0.05
 set patch_late_capacitance 1.12
-set patch_antenna_rounds 2
+set patch_antenna_rounds 4
 set patch_delayed_clears {u_reset/u_core_sync u_reset/u_apb_sync u_reset/u_apb_core_sync}
 set patch_delay_cell sg13g2_dlygate4sd3_1
 set patch_clear_delay_cells 3
 set patch_delayed_bypass {presetn}
 set patch_bypass_delay_cells 2
-# Nets that the router left in shorts on TopMetal1 over u_part1 (runs/012), and the path that each
-# takes instead: layers and box in um, from the south band up TopMetal1 between two supply straps,
-# along a strip of u_part1 and into the vertical channel.
-set patch_guides {
-  {cfg_wdata\[14\]} {
-    {{Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} 2095.2 64.8 2152.8 86.4}
-    {{TopMetal1} 2131.2 64.8 2152.8 540.0}
-    {{Metal5} 1864.8 518.4 2152.8 540.0}
-    {{Metal1 Metal2 Metal3 Metal4 Metal5} 1864.8 511.2 1879.2 547.2}
-  }
-  net25170 {
-    {{Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} 2095.2 57.6 2124.0 86.4}
-    {{TopMetal1} 2095.2 57.6 2116.8 669.6}
-    {{Metal5} 1864.8 655.2 2116.8 669.6}
-    {{Metal2 Metal3 Metal4 Metal5} 1864.8 619.2 1879.2 669.6}
-    {{Metal1} 1872.0 619.2 1879.2 626.4}
-  }
-}

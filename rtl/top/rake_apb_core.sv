@@ -22,8 +22,8 @@ module rake_apb_core
   output logic [6:0]                          cfg_addr,
   output logic [31:0]                         cfg_wdata,
   input  logic [PARTS-1:0]                    cfg_ack,
-  input  logic [PARTS-1:0][31:0]              cfg_rdata,
-  input  logic [PARTS-1:0]                    cfg_err,
+  input  logic [1:0][31:0]                    side_rdata,  // west and east pairs, joined in their bands
+  input  logic [1:0]                          side_err,
 
   // GLOBAL REGISTERS
   output logic                                target_write,
@@ -180,7 +180,7 @@ module rake_apb_core
 
   // RESPONSE
   // Partitions drive zero outside their acknowledge, so the responses are
-  // simply ORed into the word. Data and error have no reset and load only
+  // simply ORed into the word, a pair in each side band and the pairs here. Data and error have no reset and load only
   // here, so a reset after link_ack rose cannot change the answer that the
   // APB side is about to take.
   assign response_load = state == DECODE || (state == WAIT && cfg_ack != '0);
@@ -190,8 +190,8 @@ module rake_apb_core
       response_rdata <= top_rdata;
       response_err <= 1'b0;
     end else if (response_load) begin
-      response_rdata <= response_rdata | cfg_rdata[0] | cfg_rdata[1] | cfg_rdata[2] | cfg_rdata[3];
-      response_err <= response_err | ((cfg_ack & cfg_err) != '0);
+      response_rdata <= response_rdata | side_rdata[0] | side_rdata[1];
+      response_err <= response_err | (side_err != '0);
     end
   end
 

@@ -71,6 +71,8 @@ module rake_top
   logic [PARTS-1:0]       cfg_ack;
   logic [31:0]            cfg_rdata [PARTS];
   logic [PARTS-1:0]       cfg_err;
+  logic [1:0][31:0]       side_rdata;
+  logic [1:0]             side_err;
 
   // SIR, TFCI AND RELEASE
   logic                   target_write;
@@ -174,6 +176,24 @@ module rake_top
     .link_err   (link_err)
   );
 
+  // RESPONSE JOINS
+  // u_part0 and u_part2 answer through the west band, u_part1 and u_part3 through the east.
+  rake_bus_join u_join_west (
+    .ack        ({cfg_ack[2], cfg_ack[0]}),
+    .rdata      ({cfg_rdata[2], cfg_rdata[0]}),
+    .err        ({cfg_err[2], cfg_err[0]}),
+    .side_rdata (side_rdata[0]),
+    .side_err   (side_err[0])
+  );
+
+  rake_bus_join u_join_east (
+    .ack        ({cfg_ack[3], cfg_ack[1]}),
+    .rdata      ({cfg_rdata[3], cfg_rdata[1]}),
+    .err        ({cfg_err[3], cfg_err[1]}),
+    .side_rdata (side_rdata[1]),
+    .side_err   (side_err[1])
+  );
+
   rake_apb_core u_apb_core (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -191,8 +211,8 @@ module rake_top
     .cfg_addr       (cfg_addr),
     .cfg_wdata      (cfg_wdata),
     .cfg_ack        (cfg_ack),
-    .cfg_rdata      ({cfg_rdata[3], cfg_rdata[2], cfg_rdata[1], cfg_rdata[0]}),
-    .cfg_err        (cfg_err),
+    .side_rdata     (side_rdata),
+    .side_err       (side_err),
     .target_write   (target_write),
     .target_user    (target_user),
     .target_wdata   (target_wdata),
