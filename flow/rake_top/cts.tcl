@@ -690,6 +690,7 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 join_bands
 detailed_placement
+buffer_bare_ports $port_buffer
 optimize_mirroring
 check_placement -verbose
 global_connect

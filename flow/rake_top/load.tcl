@@ -530,3 +530,55 @@ proc plan_repeaters {buffer_cell spacing min_length} {
   }
   puts "plan_repeaters: $added repeaters on $planned nets of over [expr {$min_length / $dbu}] um"
 }
+
+# PORT BUFFERS
+# A port whose net reaches more than one pin, or a pin other than a buffer's, gets a buffer of its
+# own beside the pin. Constant and unread ports are left alone, and so are the clocks, whose trees
+# start with a buffer.
+proc buffer_bare_ports {master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    set buffered 0
+    if {[llength $iterms] == 1} {
+      set other [[[lindex $iterms 0] getInst] getMaster]
+      set buffered [expr {[string match sg13g2_buf_* [$other getName]] || [string match sg13g2_tie* [$other getName]]}]
+    }
+    if {$buffered} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set buffer [odb::dbInst_create $block $master "port_buffer_$added"]
+    set own [odb::dbNet_create $block "port_buffer_${added}_net"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $bterm disconnect
+    $bterm connect $own
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $own
+      [$buffer findITerm X] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $own
+    }
+    incr added
+  }
+  puts "buffer_bare_ports: $added ports given a buffer"
+  if {$added} {
+    join_bands
+    detailed_placement
+  }
+  return $added
+}

@@ -4,23 +4,8 @@ open_stage build/flow/rake_top/3_2_stitch.odb flow/sdc/rake_top.sdc
 set_routing_layers -signal [join $signal_layers -]
 
 # PORT BUFFERS
-# Every switching port meets a buffer at its pin. They stay as placed and sized, so that the port
-# budgets see the same cell at every stage. pclk gets its buffer with its tree.
+# Every switching port meets a buffer at its pin. pclk gets its buffer with its tree.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-set port_buffers 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getNet] eq "NULL"} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $port_buffer} {
-      $inst setDoNotTouch 1
-      incr port_buffers
-    }
-  }
-}
-puts "repair: $port_buffers port buffers"
 
 # CROSSINGS
 steer_crossing_nets $steer_buffer
@@ -43,5 +28,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -sequence "sizeup,swap" -repair_tns 100
 
+buffer_bare_ports $port_buffer
 puts [band_utilisation]
 write_db build/flow/rake_top/3_3_repair.odb

@@ -63,6 +63,7 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -se
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 join_bands
 detailed_placement
+buffer_bare_ports $port_buffer
 check_placement -verbose
 global_connect
 report_design_area
