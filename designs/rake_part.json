@@ -40,6 +40,7 @@
     "files": [
       "rtl/top/rake_apb_core.sv",
       "rtl/top/rake_apb_slave.sv",
+      "rtl/top/rake_bus_join.sv",
       "rtl/top/rake_fht.sv",
       "rtl/top/rake_merger.sv",
       "rtl/top/rake_part_port.sv",

@@ -371,8 +371,9 @@ Main sizes and margins
   ================================================================ ======
   partition: energy and estimate terms, user sums, ``sir_`` port   5
   transport register in the west or east band                      1
+  top: arrival register in the north band                          1
   top: input register, target multiply (2), compare, ``tpc_`` port 5
-  margin                                                           2
+  margin                                                           1
   ================================================================ ======
 
 Resets
@@ -426,8 +427,9 @@ in :doc:`floorplan`.
 Changes after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two changes were made after the freeze, each for a failure in the top's
-whole sign-off run of run 012.
+Five changes were made after the freeze, each for a failure in the top's
+whole sign-off run of run 012 or for the review of those changes
+(R9 to R11 in :doc:`design_review`).
 
 * Every clock gate is held open while its domain's reset is asserted
   (``rst_n`` of ``rake_clock_gate``, in both kits' wrappers). In the
@@ -440,3 +442,16 @@ whole sign-off run of run 012.
   the per-user ``TFCI_LAST`` decode. The path from the decoder in the north
   band to those registers in the south band missed setup by 0.528 ns.
   ``TFCI_LAST`` now changes one cycle after the word leaves on ``tfci_``.
+* The register responses of ``u_part0`` and ``u_part2`` are joined in the
+  west band and those of ``u_part1`` and ``u_part3`` in the east band
+  (``rake_bus_join``), so 64 read data wires reach the APB core instead
+  of 128. The south band's middle was the most crowded spot of global
+  routing, and a register bus wire that left it across ``u_part1`` shorted
+  a supply strap. The joined word and error are the same OR as before.
+* The TPC unit registers the SIR words from the side bands and the target
+  writes from the south band as they arrive. Each of these paths ran over
+  2 mm of wire into logic in one cycle. The TPC latency is one cycle
+  longer (12 in the bench's workload, against 13).
+* The APB slave's request registers load only when a transfer starts.
+  Their clock gate is now open during reset, so without the condition
+  they followed ``paddr`` and ``pwdata`` while ``presetn`` was low.

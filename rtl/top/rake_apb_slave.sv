@@ -113,10 +113,13 @@ module rake_apb_slave (
     .gclk    (request_clk)
   );
 
+  // The gate is open during reset, so the load condition is repeated here to hold the fields.
   always_ff @(posedge request_clk) begin
-    link_write <= pwrite;
-    link_addr <= paddr[11:2];
-    link_wdata <= pwdata;
+    if (start) begin
+      link_write <= pwrite;
+      link_addr <= paddr[11:2];
+      link_wdata <= pwdata;
+    end
   end
 
 endmodule

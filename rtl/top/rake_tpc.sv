@@ -67,12 +67,47 @@ module rake_tpc
   logic [3:0]             decision_user;
   logic                   decision_up;
 
+  logic [PARTS-1:0]       arrival_valid;
+  logic [PARTS-1:0][1:0]  arrival_user;
+  logic [PARTS-1:0][SIR_W-1:0] arrival_signal;
+  logic [PARTS-1:0][SIR_W-1:0] arrival_interf;
+  logic                   target_write_q;
+  logic [3:0]             target_user_q;
+  logic [TARGET_W-1:0]    target_wdata_q;
+
+  // ARRIVAL REGISTERS
+  // The SIR words come from the side bands and the target writes from the south band, each over
+  // 2 mm of wire, so both are registered here before any logic.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_valid <= '0;
+      target_write_q <= 1'b0;
+    end else begin
+      arrival_valid <= sir_valid;
+      target_write_q <= target_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < PARTS; part++) begin
+      if (sir_valid[part]) begin
+        arrival_user[part] <= sir_user[part];
+        arrival_signal[part] <= sir_signal[part];
+        arrival_interf[part] <= sir_interf[part];
+      end
+    end
+    if (target_write) begin
+      target_user_q <= target_user;
+      target_wdata_q <= target_wdata;
+    end
+  end
+
   // SIR TARGETS
   // The targets sit beside the decision pipeline, so that only the register bus crosses the die.
   rake_clock_gate u_gate_target (
     .clk     (clk),
     .rst_n   (rst_n),
-    .en      (target_write),
+    .en      (target_write_q),
     .test_en (scan_en),
     .gclk    (target_clk)
   );
@@ -84,8 +119,8 @@ module rake_tpc
       end
     end else begin
       for (int user = 0; user < USERS; user++) begin
-        if (target_write && target_user == 4'(user)) begin
-          sir_target[user] <= target_wdata;
+        if (target_write_q && target_user_q == 4'(user)) begin
+          sir_target[user] <= target_wdata_q;
         end
       end
     end
@@ -99,17 +134,17 @@ module rake_tpc
   always_comb begin
     bypass_part = 2'd0;
     for (int part = PARTS - 1; part >= 0; part--) begin
-      if (sir_valid[part]) begin
+      if (arrival_valid[part]) begin
         bypass_part = 2'(part);
       end
     end
   end
 
-  assign bypass = order_empty && sir_valid != '0;
+  assign bypass = order_empty && arrival_valid != '0;
 
   always_comb begin
     for (int part = 0; part < PARTS; part++) begin
-      enqueue[part] = sir_valid[part] && !(bypass && bypass_part == 2'(part));
+      enqueue[part] = arrival_valid[part] && !(bypass && bypass_part == 2'(part));
     end
   end
 
@@ -153,7 +188,7 @@ module rake_tpc
       .rst_n     (rst_n),
       .entry_clk (queue_clk),
       .push      (enqueue[part]),
-      .push_data ({sir_user[part], sir_signal[part], sir_interf[part]}),
+      .push_data ({arrival_user[part], arrival_signal[part], arrival_interf[part]}),
       .pop       (pop),
       .empty     (),
       .head      (head)
@@ -168,7 +203,7 @@ module rake_tpc
   // selection path.
   always_comb begin
     for (int part = 0; part < PARTS; part++) begin
-      arrival_target[part] = sir_target[{2'(part), sir_user[part]}];
+      arrival_target[part] = sir_target[{2'(part), arrival_user[part]}];
       waiting_target[part] = sir_target[{2'(part), queue_head[part][WORD_W-1 -: 2]}];
     end
   end
@@ -177,7 +212,7 @@ module rake_tpc
   assign take = !order_empty || bypass;
   assign take_target = order_empty ? arrival_target[bypass_part] : waiting_target[order_head];
   assign take_part = order_empty ? bypass_part : order_head;
-  assign take_word = order_empty ? {sir_user[bypass_part], sir_signal[bypass_part], sir_interf[bypass_part]} : queue_head[order_head];
+  assign take_word = order_empty ? {arrival_user[bypass_part], arrival_signal[bypass_part], arrival_interf[bypass_part]} : queue_head[order_head];
   assign take_user = {take_part, take_word[WORD_W-1 -: 2]};
 
   // PIPELINE CLOCK

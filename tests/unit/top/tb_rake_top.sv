@@ -249,6 +249,8 @@ module tb_rake_top;
   sir_t        sir_expect [$];
   int          tpc_last = -100;
   int          tpc_count = 0;
+  // SIR word at the band register to TPC word at the port, arrival register included
+  localparam int TPC_CYCLES = 7;
   int          tpc_latency_min = 1000;
   int          tpc_latency_max = 0;
   logic [3:0]  tpc_order [$];
@@ -273,7 +275,7 @@ module tb_rake_top;
         fail("TPC word without a SIR word");
       end else begin
         word = sir_expect.pop_front();
-        due = word.arrival + 6 > tpc_last + 1 ? word.arrival + 6 : tpc_last + 1;
+        due = word.arrival + TPC_CYCLES > tpc_last + 1 ? word.arrival + TPC_CYCLES : tpc_last + 1;
         up = 64'(word.signal) * 256 < 64'(target_model[word.user]) * 64'(word.interf);
         if (cycle != due) begin
           fail($sformatf("TPC word of user %0d at cycle %0d, expected %0d", word.user, cycle, due));
@@ -527,7 +529,7 @@ module tb_rake_top;
     reg_write(part_addr(2, 7'h71), 32'h00_1234);
     reg_write(part_addr(2, 7'h70), 1);
     wait_until_idle("TPC", 100);
-    expect_equal("uncontended TPC latency", tpc_latency_max, 6);
+    expect_equal("uncontended TPC latency", tpc_latency_max, TPC_CYCLES);
 
     // TPC, ALL SIXTEEN USERS TOGETHER
     for (int user = 0; user < USERS; user++) begin
