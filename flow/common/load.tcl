@@ -13,8 +13,51 @@ foreach corner $::env(CORNERS) {
 proc open_stage {db sdc} {
   read_db $db
   read_sdc $sdc
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_corner_rc
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# WIRE RC
+# Sign-off extracts with the kit's nominal rules and times its slow corner with their capacitance
+# times 1.12 and its fast corner times 0.88, at nominal resistance. A block's settings give its own
+# nominal capacitance in pF a um: wire_layer_capacitance for each routing layer, and
+# wire_signal_capacitance and wire_clock_capacitance over Steiner length for placement.
+# Resistances in kohm are the kit's: 0.44 ohm a um on Metal2 to Metal5, the technology LEF's cuts.
+# Placement has no cuts, so its wires carry part of them.
+set ::rc_corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
+proc set_corner_rc {} {
+  foreach corner $::env(CORNERS) {
+    set scale [dict get $::rc_corner_capacitance $corner]
+    dict for {layer capacitance} $::wire_layer_capacitance {
+      set resistance [expr {$layer eq "TopMetal1" ? 1.1E-05 : 4.4E-04}]
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {via resistance} {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3 TopVia1 4.0E-3 TopVia2 2.2E-3} {
+      set_layer_rc -corner $corner -via $via -resistance $resistance
+    }
+    set_wire_rc -corner $corner -signal -resistance 0.9E-03 -capacitance [expr {$::wire_signal_capacitance * $scale}]
+    set_wire_rc -corner $corner -clock -resistance 2.46E-03 -capacitance [expr {$::wire_clock_capacitance * $scale}]
+  }
+}
+
+# PARASITICS
+# One SPEF for each loaded corner from one extraction. adjust_rc scales the extracted values, not
+# the last adjusted ones. A SPEF read without -corner would leave the fast corner with the slow
+# corner's pin capacitances as well.
+proc write_corner_spefs {stem} {
+  foreach corner $::env(CORNERS) {
+    set scale [dict get $::rc_corner_capacitance $corner]
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    write_spef ${stem}_$corner.spef
+  }
+  adjust_rc -cc_factor 1.0 -gndc_factor 1.0
+}
+
+proc read_corner_spefs {stem} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
 }
 
 # AREAS

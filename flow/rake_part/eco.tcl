@@ -9,18 +9,15 @@ set_thread_count $route_threads
 set block [ord::get_db_block]
 
 # PARASITICS
-# The routed wires are extracted as in the final stage. Sign-off's slow corner takes 12% more
-# capacitance than this nominal extraction and its fast corner 12% less, so setup repair sees the
-# one and hold repair the other. The timer takes extracted values only through a SPEF.
-proc extract_scaled {factor} {
+# The routed wires are extracted as in the final stage, each corner at sign-off's capacitance. The
+# timer takes extracted values only through a SPEF.
+proc extract_corners {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -cc_factor $factor -gndc_factor $factor
-  set spef build/flow/rake_part/5_4_eco_$factor.spef
-  write_spef $spef
-  read_spef $spef
+  write_corner_spefs build/flow/rake_part/5_4_eco
+  read_corner_spefs build/flow/rake_part/5_4_eco
 }
-extract_scaled $eco_late_capacitance
+extract_corners
 
 remove_fillers
 
@@ -225,13 +222,12 @@ puts "eco: $sink_buffers register clock pins buffered for their $eco_clock_sink_
 # HOLD
 # The whole partition is routed again after this repair, which moved one fast-corner hold path by
 # 63 ps (runs/010), so the ECO repairs hold with a wider margin than the earlier stages.
-extract_scaled $eco_early_capacitance
+extract_corners
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 
 # SRAM INPUT EDGES
 # A hold buffer or a weak driver on a long wire can leave an SRAM input's edge over its limit. Each
-# such pin gets a buffer of its own just outside the macro's halo, on the late wires.
-read_spef build/flow/rake_part/5_4_eco_${eco_late_capacitance}.spef
+# such pin gets a buffer of its own just outside the macro's halo.
 set sram_buffers 0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst $srams {

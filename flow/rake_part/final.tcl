@@ -21,8 +21,9 @@ write_def $::env(RESULTS_DIR)/6_final.def
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef build/flow/rake_part/6_final.spef
+write_corner_spefs build/flow/rake_part/6_final
 # The timer takes extracted values only through a SPEF.
-read_spef build/flow/rake_part/6_final.spef
+read_corner_spefs build/flow/rake_part/6_final
 
 # REPORTS
 set report build/flow/rake_part/6_final.rpt

@@ -10,7 +10,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_verilog build/flow/rake_part/1_synth.v
 link_design rake_part
 read_sdc flow/sdc/rake_part.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_corner_rc
 
 # ABC's buffers go, and repair after placement puts back what timing needs.
 remove_buffers

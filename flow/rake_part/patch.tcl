@@ -15,9 +15,9 @@ set_thread_count $route_threads
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The routed wires at sign-off's slow corner, as in the ECO, extracted in a session of their own.
+# The routed wires at sign-off's corners, as in the ECO, extracted in a session of their own.
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 flow/rake_part/extract.tcl >@ stdout 2>@ stderr
-read_spef build/flow/rake_part/5_5_patch.spef
+read_corner_spefs build/flow/rake_part/5_5_patch
 
 # What stands before the patch, to find what it adds or resizes.
 set before [dict create]

@@ -45,6 +45,13 @@ set sram_strap_layer Metal5
 set sram_strap_width 2.0
 set sram_strap_pitch 30.0
 
+# WIRE RC
+# Nominal capacitance in pF a um, fitted to the routed partition's own extraction. Its wires lie
+# sparser than the top's. Placement counts Steiner length.
+set wire_layer_capacitance {Metal2 1.484E-04 Metal3 1.619E-04 Metal4 1.357E-04 Metal5 1.757E-04}
+set wire_signal_capacitance 1.651E-04
+set wire_clock_capacitance 1.409E-04
+
 # ROUTING LAYERS
 # Metal1 carries the cells' own pins and the rails, so signals route from Metal2.
 set signal_layers {Metal2 Metal5}
@@ -85,8 +92,6 @@ set eco_macro_pin_capacitance 0.060
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_max_slew 1.0
-set eco_late_capacitance 1.12
-set eco_early_capacitance 0.88
 set eco_hold_margin 0.1
 set eco_clock_load 90.0
 set eco_clock_buffer sg13g2_buf_16

@@ -7,7 +7,7 @@ read_lef $part_views/rake_part.lef
 read_verilog build/flow/rake_top/1_synth.v
 link_design rake_top
 read_sdc flow/sdc/rake_top.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_corner_rc
 
 # ABC's buffers go, and repair after placement puts back what timing needs.
 remove_buffers

@@ -18,8 +18,13 @@ puts -nonewline $channel $constraints
 close $channel
 puts "part_timing: $dropped set_driving_cell lines dropped into $sdc"
 
-# A routed partition is timed with its tree and extracted wires, a placed one with estimates.
-set part_spef [file rootname $part_database].spef
+# A routed partition is timed with its tree and extracted wires, a placed one with estimates. The
+# slow and fast views take the wires at sign-off's capacitance for their corner, the typical one
+# the nominal extraction.
+set part_spef [file rootname $part_database]_$corner.spef
+if {![file exists $part_spef]} {
+  set part_spef [file rootname $part_database].spef
+}
 if {[file exists $part_spef]} {
   set ::clock_tree_built 1
 }

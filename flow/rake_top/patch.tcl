@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 flow/rake_top/extract.tcl >@ stdout 2>@ stderr
-read_spef build/flow/rake_top/5_4_patch.spef
+read_corner_spefs build/flow/rake_top/5_4_patch
 
 set before [dict create]
 foreach inst [$block getInsts] {

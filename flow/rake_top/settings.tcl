@@ -76,6 +76,13 @@ set top_strap_width 5.0
 set top_strap_pitch 75.6
 set top_strap_offset 20.0
 
+# WIRE RC
+# Nominal capacitance in pF a um, fitted to the routed top's own extraction. Placement counts
+# Steiner length, which the routed signal nets pass by about 10%.
+set wire_layer_capacitance {Metal2 1.594E-04 Metal3 1.942E-04 Metal4 1.823E-04 Metal5 1.500E-04 TopMetal1 1.188E-04}
+set wire_signal_capacitance 1.935E-04
+set wire_clock_capacitance 1.553E-04
+
 # ROUTING LAYERS
 # Signals may use TopMetal1 over the partitions, between their supply straps.
 set signal_layers {Metal2 TopMetal1}
@@ -124,7 +131,6 @@ set route_threads 8
 
 # PATCH
 set patch_hold_margin 0.05
-set patch_late_capacitance 1.12
 set patch_antenna_rounds 4
 set patch_delayed_clears {u_reset/u_core_sync u_reset/u_apb_sync u_reset/u_apb_core_sync}
 set patch_delay_cell sg13g2_dlygate4sd3_1
