@@ -45,9 +45,9 @@ check-xprop-cases:
 	tests/cases/xprop/run.sh $(CHECKS)/xprop_cases $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
 
 # FLAT TIMING
-# One session for each mode and corner, with both levels' netlists and parasitics.
-FLAT_FINAL = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) \
-  FLAT_TOP_SPEF=$(CHECK_TOP_FINAL).spef FLAT_PART_SPEF=$(CHECK_PART_FINAL).spef
+# One session for each mode and corner, with both levels' netlists and each level's parasitics at
+# that corner's capacitance, as sign-off reads them.
+FLAT_FINAL = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PART_NETLIST=$(CHECK_PART_NETLIST)
 FLAT_RUNS = func_slow func_fast shift_slow shift_fast
 
 check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
@@ -55,6 +55,7 @@ check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
 check-flat-timing-%:
 	mkdir -p $(CHECKS)/flat
 	$(FLAT_FINAL) SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_TOP_SPEF=$(CHECK_TOP_FINAL)_$(word 2,$(subst _, ,$*)).spef FLAT_PART_SPEF=$(CHECK_PART_FINAL)_$(word 2,$(subst _, ,$*)).spef \
 	  $(CHECK_STA) scripts/flat_timing.tcl > $(CHECKS)/flat/$*.log 2>&1; \
 	  status=$$?; $(CHECK_VERDICTS) $(CHECKS)/flat/$*.log; exit $$status
 

@@ -5,7 +5,10 @@ source $::env(RAKE_ROOT)/flow/rake_top/load.tcl
 set database $::env(LONG_PATHS_DB)
 set limit [expr {[info exists ::env(LONG_PATHS_MIN_UM)] ? $::env(LONG_PATHS_MIN_UM) : 2000.0}]
 open_stage $database $::env(LONG_PATHS_SDC)
-set spef [file rootname $database].spef
+set spef [file rootname $database]_slow.spef
+if {![file exists $spef]} {
+  set spef [file rootname $database].spef
+}
 if {[file exists $spef]} {
   set ::clock_tree_built 1
   read_sdc $::env(LONG_PATHS_SDC)
