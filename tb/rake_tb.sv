@@ -20,6 +20,7 @@ module rake_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
+  logic test_mode = 1'b0;
   bit   running = 1'b1;
   real  core_release_ns = 0.0;
 
@@ -110,7 +111,7 @@ module rake_tb;
     .pready     (pready),
     .pslverr    (pslverr),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    ('0),
     .scan_out   (scan_out)
   );
@@ -225,10 +226,15 @@ module rake_tb;
   int     tpc_words = 0;
   int     tpc_uncontended = 0;
   int     tpc_max_latency = -1;
+  int     tpc_last_latency = -1;
   int     tfci_words = 0;
   int     early_releases = 0;
   longint beats = 0;
   longint deadline_edge = 0;           // no expected word is missing before this edge
+
+  // TFCI near a tie
+  int     tie_user = -1;
+  int     tie_peak = -1;               // largest transform output of the user's word, -1 until it comes
 
   function automatic longint edge_of(longint odd_sample);
     if (odd_sample >= accepted || odd_sample < accepted - 4096) begin
@@ -236,6 +242,16 @@ module rake_tb;
       return edge_count;
     end
     return sample_edge[odd_sample % 4096];
+  endfunction
+
+  // Transform output of the decoded word over the model's soft values, the largest of all 512
+  function automatic int tfci_peak(int user, bit [9:0] word);
+    bit [29:0] bits;
+    int peak = 0;
+    bits = tfci_encode(word);
+    for (int i = 0; i < 30; i++)
+      peak += bits[i] ? -model.tfci_values[user][i] : model.tfci_values[user][i];
+    return peak;
   endfunction
 
   function automatic void collect();
@@ -268,6 +284,8 @@ module rake_tb;
       tfci_t word;
       tfci_expect_t expected_word;
       word = model.tfci_q.pop_front();
+      if (word.user == tie_user)
+        tie_peak = tfci_peak(word.user, word.word);
       expected_word.word = word.word;
       expected_word.frame_no = word.frame_no;
       expected_word.odd_sample = word.odd_sample;
@@ -359,6 +377,7 @@ module rake_tb;
       fail($sformatf("TPC word of user %0d set %0d cycles before its despread edge", user, -latency));
     if (!word.contended) begin
       tpc_uncontended++;
+      tpc_last_latency = int'(latency);
       if (latency > tpc_max_latency)
         tpc_max_latency = int'(latency);
       if (latency > TPC_BUDGET)
@@ -952,6 +971,11 @@ module rake_tb;
         target = 16'hFFFF;
       setup_user(u, offsets[u], CHANNEL_PATHS, delays, PATHS_PER_USER * (u % USERS_PER_PART), 2.5, target);
     end
+
+    // User 0's TFCI values are scaled down by four, which keeps all its transform outputs below 64, so
+    // that an error of 64 in any output moves the decision.
+    tie_user = 0;
+    reg_write(user_addr(0, WORD_U_CTRL), u_ctrl(1'b1, model.data_shift[0], model.tfci_shift[0] + 2));
     start_samples();
 
     // One finger moves by a half chip in the middle of slot 3 of the mover's first frame.
@@ -1003,6 +1027,8 @@ module rake_tb;
       fail($sformatf("only %0d frames were released before their data ended", early_releases));
     if (tpc_uncontended == 0)
       fail("no uncontended TPC word");
+    if (tie_peak < 0 || tie_peak >= 64)
+      fail($sformatf("TFCI word of user 0 peaked at %0d, expected below 64", tie_peak));
     report_counts();
     note($sformatf("FIGURE sample_interval_cycles %0d", min_interval));
     note($sformatf("FIGURE tpc_latency_cycles %0d", tpc_max_latency));
@@ -1179,13 +1205,48 @@ module rake_tb;
     reg_check(offset_addr, 32'h0);
   endtask
 
+  // test_mode bypasses the synchronisers, so an rst_n pulse between two clk edges reaches only the
+  // asynchronous clears. It falls while the user's next TPC word is in the product stage, three edges
+  // before tpc_valid would show it, which the latency of the last uncontended word places, and the word
+  // must not come out.
+  task automatic pulse_reset_in_test_mode(input int user);
+    longint product_edge;
+    int waited = 0;
+    while (tpc_expect[user].size() == 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (tpc_expect[user].size() == 0 || tpc_last_latency < 0) begin
+      fail($sformatf("no TPC word of user %0d to time the test-mode reset on", user));
+      return;
+    end
+    product_edge = tpc_expect[user][0].despread_edge + 1 + tpc_last_latency - 3;
+    test_mode = 1'b1;
+    while (edge_count < product_edge) begin
+      @(posedge clk);
+      #(period_ns * 0.2);
+    end
+    if (edge_count != product_edge)
+      fail($sformatf("test-mode reset came at edge %0d, after the product stage", edge_count));
+
+    // pulse in the high phase of clk
+    assert_core_reset();
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    core_release_ns = $realtime;
+    sample_run = 1'b0;
+    wait_cycles(8);
+    test_mode = 1'b0;
+    wait_cycles(20);
+  endtask
+
   // presetn alone and then rst_n alone, each cutting APB transfers in mid-traffic, with users whose
-  // pilots end in the same round.
+  // pilots end in the same round, and last an rst_n pulse in test mode.
   task automatic run_resets();
     real phases[6] = '{0.4, 1.3, 2.2, 3.1, 4.6, 6.5};
     int none[CHANNEL_PATHS] = '{0, 0, 0};
-    int users[4] = '{0, 1, 6, 13};
-    int offsets[4] = '{5, 60, 133, 201};
+    int users[5] = '{0, 1, 6, 13, 10};
+    int offsets[5] = '{5, 60, 133, 201, 301};
     int delays[CHANNEL_PATHS];
     bit [11:0] pilot_addr;
     bit [11:0] code_addr;
@@ -1304,10 +1365,55 @@ module rake_tb;
       setup_user(users[i], offsets[i], 2, delays, PATHS_PER_USER * (users[i] % USERS_PER_PART), 5.0, random_target());
     end
     start_samples();
-    wait_chip(ROUND_LAG_CHIPS + 201 + 1535 + 100);
+
+    // User 10's first word comes 100 chips after user 13's and meets a reset that no clk edge sees.
+    wait_chip(ROUND_LAG_CHIPS + 301 + 1535 - 2);
     if (tpc_words != words + 4)
       fail($sformatf("%0d TPC words after the restart, expected 4", tpc_words - words));
+    pulse_reset_in_test_mode(10);
     report_counts();
+  endtask
+
+  // REGISTER SWEEP
+  // Space PARTS stands for the top registers
+  function automatic bit [31:0] sweep_value(int space, int word);
+    return mix32(space, word, 1, 0);
+  endfunction
+
+  // U_OFFSET keeps 15 bits so that no two offsets saturate to the same value. U_CTRL is written last and
+  // cleared first, because its ENABLE freezes U_OFFSET and U_CODE.
+  task automatic fill_registers(input bit clear);
+    reg_write(ADDR_SCRATCH, clear ? 32'h0 : sweep_value(PARTS, 1));
+    for (int u = 0; u < USERS; u++)
+      reg_write(sir_target_addr(u), clear ? 32'h0 : sweep_value(PARTS, 16 + u));
+    for (int p = 0; p < PARTS; p++) begin
+      if (clear)
+        for (int l = 0; l < USERS_PER_PART; l++)
+          reg_write(part_addr(p, 4 * l + WORD_U_CTRL), 32'h0);
+      for (int l = 0; l < USERS_PER_PART; l++) begin
+        reg_write(part_addr(p, 4 * l + WORD_U_OFFSET), clear ? 32'h0 : sweep_value(p, 4 * l + 1) & 32'h7FFF);
+        reg_write(part_addr(p, 4 * l + WORD_U_CODE), clear ? 32'h0 : sweep_value(p, 4 * l + 2));
+      end
+      for (int f = 0; f < FINGERS; f++)
+        reg_write(part_addr(p, WORD_F_CTRL + f), clear ? 32'h0 : sweep_value(p, WORD_F_CTRL + f));
+      for (int s = 0; s < SLOTS_PER_FRAME; s++)
+        reg_write(part_addr(p, WORD_PILOT + s), clear ? 32'h0 : sweep_value(p, WORD_PILOT + s));
+      if (!clear)
+        for (int l = 0; l < USERS_PER_PART; l++)
+          reg_write(part_addr(p, 4 * l + WORD_U_CTRL), sweep_value(p, 4 * l));
+    end
+  endtask
+
+  // Every word of the top, broadcast and partition spaces is read against the model while each RW field
+  // holds a value of its own, so that a read that returns another word's field shows. Addresses 400 to
+  // 7FC decode to nothing and keep their spot checks in the run.
+  task automatic sweep_registers();
+    bit [31:0] data;
+    fill_registers(1'b0);
+    for (int word = 0; word < 1024; word++)
+      if (word < 256 || word >= 512)
+        reg_read(12'(4 * word), data);
+    fill_registers(1'b1);
   endtask
 
   // Register map, saturation, refusal and the broadcast space
@@ -1315,7 +1421,7 @@ module rake_tb;
     int delays[CHANNEL_PATHS] = '{7, 9, 30};
     bit [11:0] unmapped[10] = '{12'h00C, 12'h03C, 12'h0C0, 12'h1FC, 12'h400, 12'h5FC, 12'h600, 12'h7FC, 12'h0, 12'h0};
     bit [31:0] data;
-    cycle_budget = 30_000;
+    cycle_budget = 70_000;
     ready_mode = READY_HIGH;
 
     reg_check(ADDR_ID, ID_VALUE);
@@ -1326,6 +1432,7 @@ module rake_tb;
     reg_write(ADDR_INFO, 32'h0);
     reg_check(ADDR_ID, ID_VALUE);
     reg_check(ADDR_INFO, INFO_VALUE);
+    sweep_registers();
 
     // SCRATCH and the ignored address bits
     reg_write(ADDR_SCRATCH, 32'hFFFF_FFFF);
