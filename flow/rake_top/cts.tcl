@@ -295,6 +295,9 @@ foreach iterm $apb_loads {
 }
 set apb_flops {}
 foreach iterm [$apb_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
   set inst [$iterm getInst]
   if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
