@@ -44,15 +44,28 @@ proc centre {object} {
 # A buffer centred on a point in um joins the band there. Returns its output net.
 set placed_buffers {}
 proc add_buffer {tag master x y net} {
-  global block dbu placed_buffers
+  global block dbu placed_buffers boxes
   set cell [[ord::get_db] findMaster $master]
   set inst [odb::dbInst_create $block $cell clkbuf_$tag]
+  # Rows lie only in the bands and channels, so a point over a partition moves to the nearest band.
+  set band [band_at $x $y]
+  if {$band eq ""} {
+    set best ""
+    dict for {name box} $boxes {
+      lassign $box x0 y0 x1 y1
+      set inside_x [expr {min(max($x, $x0 + 5.0), $x1 - 5.0)}]
+      set inside_y [expr {min(max($y, $y0 + 5.0), $y1 - 5.0)}]
+      set distance [expr {abs($inside_x - $x) + abs($inside_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $name $inside_x $inside_y]
+      }
+    }
+    lassign $best distance band x y
+    puts [format "cts: clkbuf_%s moved %.1f um into the %s band" $tag $distance $band]
+  }
   $inst setLocation [expr {round($x * $dbu - [$cell getWidth] / 2.0)}] [expr {round($y * $dbu - [$cell getHeight] / 2.0)}]
   $inst setPlacementStatus PLACED
-  set band [band_at $x $y]
-  if {$band ne ""} {
-    [$block findGroup $band] addInst $inst
-  }
+  [$block findGroup $band] addInst $inst
   [$inst findITerm A] connect $net
   set output [odb::dbNet_create $block clknet_$tag]
   $output setSigType CLOCK
