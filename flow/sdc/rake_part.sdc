@@ -63,3 +63,11 @@ set_input_delay {*}$outside -min [expr {-$level_skew}] [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0.0 [get_ports {rst_n test_mode scan_en}]
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min [expr {-$level_skew}] [all_outputs]
+
+# FLOW MODE
+if {$mode eq "flow"} {
+  # scan_en and test_mode are constant in both sign-off modes, and the flow leaves them free only so
+  # that the functional and shift paths through the muxes are repaired together. Their own paths,
+  # and rst_n's through the reset bypass that only shift uses, are bounded by the shift period.
+  set_max_delay 40.0 -from [get_ports {scan_en test_mode rst_n}]
+}
