@@ -90,7 +90,9 @@ cross.
 * The west band holds the sample input, the broadcast registers and the
   port registers of ``u_part0`` and ``u_part2``.
 * The east band holds the merger and the port registers of ``u_part1`` and
-  ``u_part3``.
+  ``u_part3``. Each side band also joins its two partitions' register
+  responses (``u_join_west`` and ``u_join_east``), so half as many read
+  data wires run along the south band.
 * The north band holds the TFCI store and decoder and the TPC unit.
 * The south band holds the APB slave, the clock-domain crossing, the
   registers, the ``cfg_`` bus master and the clock entry.
@@ -145,7 +147,9 @@ registers of all four partitions. Port budgets count from the mean clock
 arrival at the port registers, so the insertion delay itself does not
 consume an output budget. The port registers of one interface must lie
 within 300 ps of their mean, and output port registers drive their pins
-with no logic in between.
+through a port buffer and no logic. Every switching port of the top has
+a buffer (``sg13g2_buf_4``) beside its pin, placed before repair, and
+``pclk``'s buffer stands ahead of its tree.
 
 ``pclk`` serves only the APB slave in the south band. Its tree is local.
 
