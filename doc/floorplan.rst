@@ -77,6 +77,15 @@ trees (0.7 ns) take about 40% of the period. The partition's ports
 therefore get 4.0 ns outside in ``func`` and keep 6.0 ns inside, and 25% of
 the period in ``shift``.
 
+The same 0.7 ns bounds the minimum side. A partition's port register may
+clock up to 0.7 ns after the top's register at the other end, so every
+input and output has a minimum delay of -0.7 ns and the partition repairs
+that much hold margin on its own side. The top's clock-to-output and wire
+come on top of it. ``rst_n`` is asynchronous and ``test_mode`` and
+``scan_en`` stand still, so they keep a minimum of zero. Flat timing
+across both levels was 0.046 ns short of hold at fast on the sample port
+registers with minimum delays of zero (run 012).
+
 Top
 ---
 
