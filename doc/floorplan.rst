@@ -82,9 +82,7 @@ clock up to 0.7 ns after the top's register at the other end, so every
 input and output has a minimum delay of -0.7 ns and the partition repairs
 that much hold margin on its own side. The top's clock-to-output and wire
 come on top of it. ``rst_n`` is asynchronous and ``test_mode`` and
-``scan_en`` stand still, so they keep a minimum of zero. Flat timing
-across both levels was 0.046 ns short of hold at fast on the sample port
-registers with minimum delays of zero (run 012).
+``scan_en`` stand still, so they keep a minimum of zero.
 
 Top
 ---
