@@ -549,19 +549,19 @@ proc buffer_bare_ports {master_name} {
     if {[llength $iterms] == 0} {
       continue
     }
-    set buffered 0
-    if {[llength $iterms] == 1} {
-      set other [[[lindex $iterms 0] getInst] getMaster]
-      set buffered [expr {[string match sg13g2_buf_* [$other getName]] || [string match sg13g2_tie* [$other getName]]}]
-    }
-    if {$buffered} {
+    # Hold repair's delay cells are buffers too.
+    if {[llength $iterms] == 1 && [regexp {^sg13g2_(buf|dlygate|dlyb|tiel|tieh)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
       continue
     }
     set box [$bterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set buffer [odb::dbInst_create $block $master "port_buffer_$added"]
-    set own [odb::dbNet_create $block "port_buffer_${added}_net"]
+    set index 0
+    while {[$block findInst "port_buffer_$index"] ne "NULL" || [$block findNet "port_buffer_${index}_net"] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master "port_buffer_$index"]
+    set own [odb::dbNet_create $block "port_buffer_${index}_net"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $bterm disconnect
