@@ -62,8 +62,10 @@ set pin_groups {
   corner {{clk rst_n}}
 }
 set corner_offset 20.0
-# The south groups centre on this x in um, or on the vertical channel when it is empty.
-set south_pin_centre {}
+# The south groups centre on this x in um, or on the vertical channel when it is empty. Centred on
+# the channel, the APB side and the register bus overflowed the south band's horizontal tracks by
+# 2,516 in global routing, against 1,630 with the groups under u_part0 (runs/014).
+set south_pin_centre 700.0
 
 # GRID
 set rail_width 0.44
