@@ -50,6 +50,12 @@ foreach inst [$block getInsts] {
 set_max_transition $eco_max_slew [current_design]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
+# SETUP AND HOLD
+# The full reroute of the ECO moves port paths by a tenth of a nanosecond either way, so both are
+# repaired again here on the final wires.
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
 set sram_buffers 0
 foreach inst $srams {
   set box [$inst getBBox]
