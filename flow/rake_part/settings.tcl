@@ -34,6 +34,7 @@ set pin_group_gap 8
 # SCAN
 set scan_chains 4
 set scan_strip_height 40.0
+set scan_out_buffer sg13g2_buf_2
 
 # GRID
 set rail_width 0.44

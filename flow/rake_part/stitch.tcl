@@ -78,14 +78,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous $flop
   }
 
-  # The RTL ties scan_out low, so the tie cell goes and the last flop drives the port.
+  # The RTL ties scan_out low, so the tie cell goes and the last flop drives the port through a
+  # buffer of its own. A chain that ended on an output port register put both ports on one net, and
+  # hold repair at the ports then built a loop through them (runs/013).
   set port [$block findBTerm "scan_out\[$chain\]"]
   set port_net [$port getNet]
   $port disconnect
   if {[llength [$port_net getBTerms]] == 0} {
     odb::dbNet_destroy $port_net
   }
-  $port connect $source_net
+  set last [lindex $order end 0]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source_net
+  set out_net [odb::dbNet_create $block "scan_out_buffer_${chain}_net"]
+  [$buffer findITerm X] connect $out_net
+  $port connect $out_net
   puts $report [format "chain %d: %d flops, %.0f um of links, first %s, last %s" $chain [llength $order] $length \
     [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
 }
