@@ -28,6 +28,8 @@ record says otherwise. Clocks are ideal until the clock tree is built.
                                 violations left)
    012   rake_top     c8c1796   GDS, patch,        +0.145   0.000    +0.043  3,086     1     die 12.98 mm2
                                 sign-off
+   013   rake_part    346d9da   GDS, sign-off      +0.076   0.000    +0.041  0         0     0.612 utilisation
+   014   rake_top     74df540   global routing     -0.260   -0.621   -0.010  2,332     n/a   die 12.98 mm2
    ===== ============ ========= ================== ======== ======== ======= ========= ===== ==================
 
 Runs 010 to 012: WNS, TNS and hold are the flow's own reports of the final
@@ -48,3 +50,5 @@ violations; sign-off's drc passed on the top's GDS of both runs (record
 * :doc:`010_partition_second_pass`
 * :doc:`011_top_second_pass`
 * :doc:`012_top_third_pass`
+* :doc:`013_partition_third_pass`
+* :doc:`014_top_fourth_pass`
