@@ -34,7 +34,10 @@ record says otherwise. Clocks are ideal until the clock tree is built.
 
 Runs 010 to 012: WNS, TNS and hold are the flow's own reports of the final
 databases (``6_final.rpt``); for run 010 sign-off's ``slack`` passed every
-mode and corner. The DRC column of runs 011 and 012 counts the router's own
+mode and corner. From run 013 on, the flow reads one SPEF per corner at
+sign-off's capacitance, so its final report gives sign-off's slack (run
+013: +0.076 against +0.080 ns). Run 014's figures are the global route's
+(``5_1_grt.rpt``). The DRC column of runs 011 and 012 counts the router's own
 violations; sign-off's drc passed on the top's GDS of both runs (record
 012).
 
