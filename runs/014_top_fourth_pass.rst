@@ -14,8 +14,9 @@ changes:
 * the patch's guides through the strips dropped, and antenna rounds
   repeated until the last route leaves no violation (at most four).
 
-The partition views were those of run 010 until the partition of run 013
-was ready (see below).
+Every stage used the partition views of run 010. Run 013's views were
+written but no top stage read them before detailed routing was
+stopped.
 
 Paths between bands
 -------------------
@@ -23,7 +24,7 @@ Paths between bands
 ``scripts/long_paths.tcl`` lists the register paths whose start and end
 lie 2 mm apart or more. On run 012's routed top it found 1,247 endpoints,
 most of them the reset synchroniser's recovery paths. The rest, by
-source, with the flow's own slack at slow:
+source, with the flow's slack at slow on the nominal extraction:
 
 ============================================= ========= ========== ==========
 source                                        endpoints worst slack longest um
