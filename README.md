@@ -106,9 +106,9 @@ The test command that CI runs (`.ci/run`) is
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the partition's flow through placement with its scan chains
 stitched, the floorplan and scan check (with its four bad cases, which must
-fail), and `signoff run --early` at both levels. It took 27 minutes (1,598 s) on a
-clean checkout of commit `96277be` with an empty HOME (15 cores, with a
-sign-off run beside it), against an aim of 20. Other targets:
+fail), and `signoff run --early` at both levels. It took 23 minutes (1,393 s) on a
+clean checkout of commit `1bf67aa` with an empty HOME (15 cores, with no
+other run beside it), against an aim of 20. Other targets:
 
     make part-final                      # partition to GDS (build/flow/rake_part/6_final.gds)
     make top-views                       # the partition's abstract, timing views and clock insertion for the top
