@@ -219,6 +219,158 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: $sink_buffers register clock pins buffered for their $eco_clock_sink_slew ns edge"
 
+# PORT REGISTER CLOCKS
+# Sign-off holds the registers on port paths within 0.5 ns of their mean clock arrival at every
+# corner (runs/013: tfs_valid's register 0.518 ns after the mean, on the register tree's latest
+# leaf). A port register here is one that a signal port reaches through logic, clock gates and
+# SRAMs aside (251 on run 013's partition, against sign-off's 253). The late ones of one leaf net
+# move together to a buffer of their own, fed from the lowest net above that leaf, through buffers
+# only, with room for one more load and early enough that a buffer's delay (eco_port_buffer_delay)
+# still leaves them within half of eco_port_late after the mean. An early one gets delay buffers
+# ahead of its clock pin, eco_clock_delay_limit at most, until it is within eco_port_late of the
+# mean. On run 013's routed partition this took tfs_valid's and sym_valid's registers from 0.45
+# ns after the mean to 0.16 ns (flow timer, slow corner).
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"}]
+}
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [$bterm getName] in {rst_n test_mode scan_en}} {
+      continue
+    }
+    set front [list $net]
+    for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set input [$iterm isInputSignal]
+          if {[$bterm getIoType] eq "INPUT" && !$input || [$bterm getIoType] eq "OUTPUT" && $input} {
+            continue
+          }
+          if {[is_register $inst]} {
+            dict set found [$inst getName] 1
+          } elseif {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            foreach other [$inst getITerms] {
+              if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL" && [$other isInputSignal] != $input} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return [dict keys $found]
+}
+proc clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+proc port_arrivals {registers} {
+  set block [ord::get_db_block]
+  set arrivals [dict create]
+  foreach name $registers {
+    dict set arrivals $name [clock_arrival [$block findInst $name]]
+  }
+  return $arrivals
+}
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+proc balance_port_clocks {} {
+  global eco_port_late eco_port_buffer_delay eco_clock_delay_buffer eco_clock_delay_limit clock_fanout clock_split_buffer
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set registers [port_registers]
+  set arrivals [port_arrivals $registers]
+  set mean [mean [dict values $arrivals]]
+  puts [format "eco: %d port registers, clock from %.3f to %.3f ns, mean %.3f" [llength $registers] \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $mean]
+  # Late registers, grouped by their leaf net.
+  set late [dict create]
+  dict for {name arrival} $arrivals {
+    if {$arrival > $mean + $eco_port_late} {
+      dict lappend late [[[$block findInst $name] findITerm CLK] getNet] $name
+    }
+  }
+  set split_master [[ord::get_db] findMaster $clock_split_buffer]
+  set lifted 0
+  dict for {leaf names} $late {
+    set worst 0.0
+    set sum_x 0
+    set sum_y 0
+    foreach name $names {
+      set worst [expr {max($worst, [dict get $arrivals $name])}]
+      lassign [[[$block findInst $name] findITerm CLK] getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    # Up through buffers until the net's arrival leaves room for a buffer's delay.
+    set net $leaf
+    set source "NULL"
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set up [[[$driver getInst] findITerm A] getNet]
+      set reach [expr {[get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise] + $eco_port_buffer_delay}]
+      set net $up
+      if {[net_loads $net] < $clock_fanout && $reach < $mean + $eco_port_late / 2.0} {
+        set source $net
+        break
+      }
+    }
+    if {$source eq "NULL"} {
+      puts "eco: no net above [$leaf getName] serves its late port registers $names"
+      continue
+    }
+    set name "eco_port_clock_$lifted"
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    foreach register $names {
+      set iterm [[$block findInst $register] findITerm CLK]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $branch
+    incr lifted
+    puts [format "eco: %s from %s, %d late port registers %s up to %.3f ns" $name [$source getName] [llength $names] $names $worst]
+  }
+  # Early registers.
+  set delayed 0
+  dict for {name arrival} $arrivals {
+    set inst [$block findInst $name]
+    for {set added 0} {$added < $eco_clock_delay_limit && [clock_arrival $inst] < $mean - $eco_port_late} {incr added} {
+      set iterm [$inst findITerm CLK]
+      lassign [$iterm getAvgXY] found x y
+      set buffer "eco_port_delay_$delayed"
+      insert_buffer -buffer_cell $eco_clock_delay_buffer -load_pins [get_pins [$iterm getName]] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $buffer -net_name ${buffer}_net
+      [$iterm getNet] setSigType CLOCK
+      incr delayed
+    }
+  }
+  set arrivals [port_arrivals $registers]
+  puts [format "eco: %d port clock buffers, %d delay buffers; port registers now from %.3f to %.3f ns, mean %.3f" $lifted $delayed \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] [mean [dict values $arrivals]]]
+}
+balance_port_clocks
+
 # HOLD
 # The whole partition is routed again after this repair, which moved one fast-corner hold path by
 # 63 ps (runs/010), so the ECO repairs hold with a wider margin than the earlier stages.

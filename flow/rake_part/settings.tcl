@@ -106,3 +106,5 @@ set eco_sram_output_span 80.0
 set eco_sram_output_buffer sg13g2_buf_4
 set eco_clock_sink_slew 0.15
 set eco_clock_sink_buffer sg13g2_buf_4
+set eco_port_late 0.35
+set eco_port_buffer_delay 0.15
