@@ -6,6 +6,7 @@ if {[llength $::env(CORNERS)] != 1} {
   error "part_timing: load one corner, not '$::env(CORNERS)'"
 }
 set corner $::env(CORNERS)
+set ::env(SIGNOFF_MODE) view
 
 # The model would count the clock port's driving cell into every arc, so that line is dropped.
 set channel [open flow/sdc/rake_part.sdc]

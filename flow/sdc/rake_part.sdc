@@ -6,7 +6,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   set mode flow
 }
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift flow view}} {
   error "rake_part.sdc: unknown mode $mode"
 }
 
@@ -32,6 +32,13 @@ if {$mode eq "func"} {
 if {$mode eq "shift"} {
   # Shift holds scan_en, and test_mode drives every reset straight from rst_n
   set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+if {$mode eq "view"} {
+  # The top's timing views hold the reset bypass off. With test_mode free, rst_n reached every clock
+  # gate's enable through the bypass, and the view asked for it 5.56 ns ahead of clk at the func
+  # period (runs/015), on a path that only shift mode has, at four times the period. Shift across
+  # the boundary is timed by the flat timing of both netlists.
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # PORT ELECTRICALS
