@@ -42,7 +42,7 @@ proc edge_span {edge groups} {
       incr slots [llength [get_ports $pattern]]
     }
   }
-  return [expr {$slots * $pin_pitch_tracks * [edge_track $edge]}]
+  return [expr {$slots * [dict get $pin_pitch_tracks $edge] * [edge_track $edge]}]
 }
 
 # Places the groups of one edge from a start point on, one pin every few tracks and a gap between
@@ -58,7 +58,7 @@ proc place_edge {edge groups start} {
     set size [list $pin_length $width]
   }
   set track [edge_track $edge]
-  set pitch [expr {$pin_pitch_tracks * $track}]
+  set pitch [expr {[dict get $pin_pitch_tracks $edge] * $track}]
   set position [expr {round($start / $track) * $track}]
   set placed {}
   foreach group $groups {

@@ -12,13 +12,15 @@ set part_obstructed_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 # at about 50% before repair, and no band passes 55% after it. The west and east bands are far
 # wider than their cells need: the partitions' pin edges and the buses between the south and north
 # bands run along them. At 40 and 60 um their vertical tracks overflowed in global routing, and so
-# did the south band's horizontal tracks under the register bus at 37.8 um.
+# did the south band's horizontal tracks under the register bus at 37.8 um. At 75.6 um the south
+# band still overflowed by 2,280 around the APB side (runs/014); eight rows moved from the north
+# band to the south band, which leaves the north band at about 58% before repair.
 set core_margin_x 10.08
 set core_margin_y 7.56
 set west_band 181.44
 set east_band 201.6
-set north_band 219.24
-set south_band 75.6
+set north_band 189.0
+set south_band 105.84
 set channel_width 40.0
 # Macros snap to the 0.42 um grid in y, so the horizontal channel takes the largest multiple under 40 um.
 set channel_height 39.9
@@ -52,7 +54,9 @@ set band_units {
 # north and south groups on the vertical channel, and the clock and reset sit at the west end.
 set edge_layers {west Metal3 east Metal3 north Metal4 south Metal4}
 set pin_length 1.0
-set pin_pitch_tracks 3
+# Pin pitch in tracks for each edge. The south edge's APB pins spread over about 300 um, so that
+# their wires fan out into the band over more of its width.
+set pin_pitch_tracks {west 3 east 3 north 3 south 6}
 set pin_group_gap 10
 set pin_groups {
   west   {{samp_valid samp_data[*]}}
