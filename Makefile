@@ -43,6 +43,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/sky130.mk
+include flow/handoff.mk
 
 # PICTURES
 build/flow/rake_part/3_place.png: build/flow/rake_part/3_place.odb scripts/layout_picture.sh scripts/layout_picture.py scripts/layout_boxes.tcl

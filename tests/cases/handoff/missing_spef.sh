@@ -1,0 +1,2 @@
+# fails: files
+rm "$copy/rake_top/rake_top_fast.spef"
