@@ -4,10 +4,13 @@ Design review
 The plan was reviewed against the requirements before design work began,
 and a second reading of the plan later added R7 and R8. R9 to R11 come
 from a reading of the first three changes made after the RTL freeze
-(:doc:`spec`, section 'Changes after the freeze'). Each finding below
-was shown with a concrete failing case. The fixes are part of :doc:`spec`
-and :doc:`floorplan`, and each finding has a run that covers it. Bench runs
-are named by their ``+test=`` argument.
+(:doc:`spec`, section 'Changes after the freeze'). R12 onward come from a
+reading of three flow changes made after run 014 (section 'Flow changes
+after run 014' below). Each finding below was shown with a concrete failing
+case. The fixes of R1 to R11 are part of :doc:`spec` and :doc:`floorplan`,
+and each of those findings has a run that covers it. From R12 on, a fix
+that has not been made is our request, and the last column says 'open'
+until a run covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -146,6 +149,71 @@ are named by their ``+test=`` argument.
      - sign-off's ``routing`` and ``lvs`` checks of ``rake_top``, bench
        ``apb_regs``, and the ``bench`` check of ``rake_part`` once its
        list names ``rtl/top/rake_bus_join.sv``
+   * - R12
+     - The partition's timing view was written with ``test_mode`` free, so
+       ``rst_n`` reached every clock gate's enable through the reset bypass
+       and the slow view asked for it 5.56 ns ahead of ``clk``. At the
+       top's global routing every partition's ``rst_n``, driven from the
+       top's reset synchroniser, then missed setup by about 2.6 ns against
+       a requirement that only ``shift`` has.
+     - medium
+     - The views are written in a mode of their own (``view``), with
+       ``test_mode`` held at 0 and ``scan_en`` free. In run 015's slow view
+       ``rst_n`` has a setup of -1.299 ns and a hold of 1.335 ns, and
+       ``test_mode`` has no arcs. The top's sign-off then no longer times
+       ``rst_n`` through the bypass in ``shift``, and flat timing does
+       (below).
+     - sign-off's ``slack`` check of ``rake_top`` in ``func`` (run 016),
+       and ``check-flat-timing`` in ``shift`` at slow and fast on run 016's
+       final netlists for the reset paths that the views leave out (open)
+   * - R13
+     - With the new floorplan, ``cfg_addr[1]`` runs from its driver in the
+       south band (x = 1,008 um) straight up over ``u_part0`` to a repair
+       buffer in the horizontal channel (x = 897 um), and a planned
+       repeater net does the same over ``u_part1`` at x = 2,855 um. Each
+       lies in one 7.2 um column where global routing finds no TopMetal1
+       capacity, and together they make 386 of the 398 overflow.
+       ``cfg_wdata[14]`` crossed ``u_part1`` in the same way in run 012 and
+       shorted its VSS strap at 2,085.22 um.
+     - high
+     - Every net that crosses a partition upright is planned, also when a
+       repair after the clock stage makes it. It gets a repeater at each
+       edge of the partition on an x midway between two of the partition's
+       TopMetal1 supply straps, or it goes up the vertical channel. The
+       global route is checked for TopMetal1 overflow over the partitions.
+     - sign-off's ``routing`` and ``lvs`` checks of ``rake_top``
+       (run 016), open
+   * - R14
+     - The north band gave eight rows to the south band. In run 016's
+       global placement its cells needed 73% of its free area, so the
+       placer raised the 0.6 target density to a uniform 0.73 there
+       (GPL-0302) and had no room to draw the TFCI and TPC logic together.
+       After repair the band holds 74.5% of its rows, before the clock
+       stage, hold repair, the repair on global routes and the patch add
+       their cells. Apart from one scan path between partitions, the least
+       ``clk`` setup slack at that placement is ``u_tpc/input_target[1]``
+       in this band (+0.03 ns with ideal clocks).
+     - medium
+     - The north band keeps its 219.24 um, and the die grows by the south
+       band's extra 30.24 um to 3,479.70 um (aspect ratio 1.08). The flow's
+       settings and :doc:`floorplan` give the band's measured figures.
+     - sign-off's ``slack`` and ``routing`` checks of ``rake_top``
+       (run 016), open
+   * - R15
+     - The ECO balances the port registers' clocks before it routes the
+       whole partition again, on a tree whose newest clock nets have no
+       wires yet, and no later step measures them again. In run 015 the
+       step moved no register, and sign-off's timing of the same layout
+       spreads the registers on port paths twice as wide as the step
+       measured them (below).
+     - medium
+     - The patch stage measures the port registers again on its extracted
+       wires at every corner, with sign-off's set (the ends of timed paths
+       from and to ports, the two stages of ``u_reset/u_sync`` included),
+       and moves or delays them before its incremental route. A late
+       register that no net above its leaf can serve stops the stage.
+     - sign-off's ``clocks`` check of ``rake_part`` (port skew at every
+       corner, run 015)
 
 The outline part of R6 is covered by the outlines derived in
 :doc:`floorplan` from the frozen RTL (runs 007 and 008). R4 needs flat
@@ -233,3 +301,133 @@ only on ``start``, and the partition's bench list names
 the TPC unit for the SIR words and the target writes, whose paths ran
 over 2 mm between bands into logic (:doc:`spec`, section 'Changes after
 the freeze').
+
+Flow changes after run 014
+--------------------------
+
+We read three flow changes made after run 014 against the scripts, the
+partition's timing views, the logs that runs 015 and 016 have written so
+far and sign-off's timing reports of run 015's partition.
+
+**R12.** The change is needed, and it is right for ``func``. There the
+partition's ``rst_n`` reaches only its synchroniser, so the old view's
+requirement belonged to ``shift`` alone and was applied at the ``func``
+period. Sign-off loads one Liberty per corner for both modes, so the top's
+``shift`` timing now takes the same view. ``scan_en`` and ``test_mode``
+are held by case analysis at the top in both modes, so their arcs are
+never checked in either view, and the ``scan_in`` and ``scan_out`` arcs do
+not depend on ``test_mode``.
+
+What the top's sign-off loses is ``rst_n`` in ``shift``, from the top's
+port through the bypass in ``u_reset``, the reset chains and each
+partition's bypass (``rake_part_reset``) to the clear of every register,
+and through the OR ahead of each gate (R9) to every gate's enable. In run
+015's partition these are 1,705 register clears and 22 gate enables a
+copy. Their recovery and setup keep more than 23 ns in the partition's own
+``shift`` timing at slow. Removal is the close check, and the view now
+carries a removal requirement for ``rst_n`` from the synchroniser only. In
+the partition's ``shift`` timing at fast, the bypass's worst removal
+(``u_dsp/u_combiner/g_sum[3].tfci_q[25]``) needs ``rst_n`` 0.857 ns after
+the edge at the partition's ``clk`` pin, and the synchroniser 0.818 ns. On
+this layout the top therefore checks a removal that falls 0.04 ns short of
+the strictest one.
+
+``check-flat-timing`` in ``shift`` reads the top's SDC with both netlists,
+so ``test_mode`` opens both bypasses and ``rst_n`` keeps its port budgets.
+The timer checks recovery and removal by default, so the sessions at slow
+and fast time exactly these paths, and they cover the loss. Flat timing is
+our own check, sign-off does not judge it, and it last ran on run 012,
+where ``shift`` hold failed by 0.230 ns at fast on ``presetn``. The reset
+paths into the partitions stay open until it passes on run 016. The view
+needs no further change.
+
+**R13.** None of the top flow's three steps for crossing nets covers a net
+from the south band to the horizontal channel over a partition.
+
+* ``steer_crossing_nets`` takes only nets whose pins all lie between the
+  south and north bands and that cross the vertical channel's middle, and
+  it runs once, before repair. A net with a pin in the south band is
+  skipped, and the channel buffer of ``cfg_addr[1]`` is made by repair
+  afterwards.
+* ``join_bands`` moves a repair buffer with several loads into the nearest
+  region by its own position. That put the buffer of ``cfg_addr[1]`` into
+  the horizontal channel, and the step never looks at where the buffer's
+  driver stands.
+* ``plan_repeaters`` takes only the nets with one load that exist at the
+  clock stage. Its cost weighs level runs over a partition and leaves
+  upright ones at their length, so from the south band to the channel it
+  chooses the straight run up the partition, with repeaters only at the
+  partition's edges. The planned net over ``u_part1`` is such a plan.
+
+The repairs after the clock stage, on the global routes and in the patch,
+add buffers that only ``join_bands`` places.
+
+Over a partition only TopMetal1 runs upright, between the partition's
+supply straps, which are 2.2 um wide and alternate VDD and VSS every
+37.8 um. Under ``cfg_addr[1]`` the straps of ``u_part0`` lie at 899.78
+(VSS), 937.58 (VDD), 975.38 (VSS) and 1,013.18 um (VDD). Where global
+routing sees no capacity, detailed routing must find a track outside the
+net's guide for about 1.5 mm beside these straps. In run 012 that ended in
+the short of ``cfg_wdata[14]``, which lies on one of ``u_part1``'s VSS
+straps. The crossing is therefore a real risk, and R11's short is not yet
+shown to be gone. The floorplan notes give the new overflow as 12 on
+Metal2 to Metal5 and leave out the TopMetal1 overflow. They also name run
+015 for it, which is the partition's run, while the top's is run 016.
+
+**R14.** The flow's settings still say that the north band holds its cells
+at about 50% before repair and that no band passes 55% after it, and they
+give about 58% for the new band, where run 016 measured 60.5% at the
+floorplan. The global route given with the change found only 12 overflow
+on Metal2 to Metal5, so tracks were not the limit there. The risk lies in
+placement and timing. The band is spread evenly, the later stages add
+cells to a band that is already full, and the TFCI and TPC units hold the
+long paths for which R10 and the TPC unit's arrival registers were made.
+Growing the die costs 0.9% of its area and keeps the outline within the
+aspect limit.
+
+**R15.** Rebuilt from sign-off's endpoint report in ``func``, the
+registers on port paths are those that end a path from an input port or
+start one to an output port. In run 015 there are 253 of them, as sign-off
+counted in run 013, among them the scan chains' ends and the two stages of
+``u_reset/u_sync``, whose recovery and removal paths start at ``rst_n``.
+The ECO leaves ``rst_n`` out, which explains the difference between its
+251 and sign-off's 253. The synchroniser stood 0.036 ns before the mean in
+run 015. In ``shift`` every register that ``rst_n`` clears through the
+bypass is on a port path, against a limit of 3% of the 40 ns period. The
+farthest of them stood 0.41 ns from their mean at slow, so the ECO needs
+only the ``func`` set.
+
+A move never crosses a clock gate. The climb from a late register's leaf
+net follows only drivers named ``sg13g2_buf_*`` and stops at a gate's
+output, so the new buffer hangs from a net of the same gated branch. A
+late register whose leaf net the gate drives itself has no net above it,
+and the step then prints a line and goes on.
+
+Nothing after the step reverses a move. The ECO then repairs hold, buffers
+SRAM pins, legalises the new buffers and routes every net again, and the
+patch repairs without touching clock nets. The step reads the tree before
+that reroute, though, while the ECO's own new clock nets (five delay
+buffers, three copied drivers and six sink buffers in run 015) have no
+wires, and nothing measures the port registers afterwards. Run 015 shows
+the effect at slow.
+
+.. table:: Port register clocks in run 015 at slow
+
+   ========================= =============== ===============
+   figure                    ECO step        sign-off timing
+   ========================= =============== ===============
+   registers                 251             253
+   earliest                  2.522 ns        2.377 ns
+   latest                    2.774 ns        2.908 ns
+   mean                      2.643 ns        2.636 ns
+   farthest from the mean    0.131 ns        0.273 ns
+   ========================= =============== ===============
+
+The farthest registers are ``sir_interf`` after the mean and
+``u_readout/skid_valid`` 0.258 ns before it. The ECO reads late arrivals
+and sign-off the midpoint of early and late, which accounts for 5% of the
+latencies but not for a spread that doubled. The extremes moved out by
+about 0.14 ns, nearly all of the 0.15 ns that the step keeps below
+sign-off's 0.5 ns, so a register that the step leaves just inside its
+bound can fail sign-off. In run 015 the farthest register stays inside the
+limit at every corner (0.248 ns at typical and 0.204 ns at fast).

@@ -108,16 +108,18 @@ The die is 3,763.36 x 3,449.46 um (aspect ratio 1.09). The partitions
 leave a vertical channel of 40 um and a horizontal one of 39.9 um, the
 largest multiple of the 0.42 um grid on which the macros snap in y. The
 bands are 181.44 um west, 201.6 um east, 189.0 um north and 105.84 um
-south (rows only). The north band is sized by its cells (about 60% at the
-floorplan). The west, east and south bands are far wider than their cells
+south (rows only). The north band is sized by its cells (60% at the
+floorplan and 75% after repair, run 016). The west, east and south bands are far wider than their cells
 need, because the partitions hide Metal1 to Metal5 and all horizontal
 signal traffic must run through the bands and the horizontal channel. At
 40, 60 and 37.8 um they overflowed in global routing (run 008). The south
-band was 75.6 um deep until run 015, where its middle still overflowed by
-2,280 around the APB side (run 014). Eight rows moved from the north band
-to the south band, and the south pins spread at six tracks instead of
-three, over about 300 um. Global routing then overflowed by 12 on Metal2
-to Metal5, against 2,332 before (run 015).
+band was 75.6 um deep until run 016, and its middle overflowed by 2,280
+around the APB side (run 014). Eight rows moved from the north band to the
+south band, and the south pins spread at six tracks instead of three, over
+about 300 um. Global routing then overflowed by 398, against 2,332 before
+(run 016). Of that, 386 are two nets that run straight up over a partition
+on TopMetal1, in a column between its supply straps where the global
+router sees no capacity (:doc:`design_review`, R13).
 
 Rows run through both channels, between the partitions' halos, and the
 channels are placement regions with no unit of their own. Repair's

@@ -8,13 +8,12 @@ set part_views build/flow/rake_part/views
 set part_obstructed_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # OUTLINE
-# Band depths count rows only, without the halo at the partitions. The north band holds its cells
-# at about 50% before repair, and no band passes 55% after it. The west and east bands are far
+# Band depths count rows only, without the halo at the partitions. The west and east bands are far
 # wider than their cells need: the partitions' pin edges and the buses between the south and north
 # bands run along them. At 40 and 60 um their vertical tracks overflowed in global routing, and so
 # did the south band's horizontal tracks under the register bus at 37.8 um. At 75.6 um the south
-# band still overflowed by 2,280 around the APB side (runs/014); eight rows moved from the north
-# band to the south band, which leaves the north band at about 58% before repair.
+# band still overflowed by 2,280 around the APB side (runs/014), so eight rows moved to it from the
+# north band, which then holds its cells at 60% at the floorplan and 75% after repair (runs/016).
 set core_margin_x 10.08
 set core_margin_y 7.56
 set west_band 181.44

@@ -36,7 +36,7 @@ if {$mode eq "shift"} {
 if {$mode eq "view"} {
   # The top's timing views hold the reset bypass off. With test_mode free, rst_n reached every clock
   # gate's enable through the bypass, and the view asked for it 5.56 ns ahead of clk at the func
-  # period (runs/015), on a path that only shift mode has, at four times the period. Shift across
+  # period (runs/016), on a path that only shift mode has, at four times the period. Shift across
   # the boundary is timed by the flat timing of both netlists.
   set_case_analysis 0 [get_ports test_mode]
 }
