@@ -56,6 +56,12 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
+# Hold repair adds weak delay cells, and one that drives the long part of a port wire left 15 pins
+# over the slew limit and 14 over 300 fF at sign-off (runs/015, up to 464 fF). Their nets are
+# repaired again, and hold after that.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
 set sram_buffers 0
 foreach inst $srams {
   set box [$inst getBBox]
