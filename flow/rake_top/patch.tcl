@@ -35,6 +35,10 @@ repair_design
 repair_timing -setup -sequence "sizeup,swap,buffer" -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $patch_hold_margin -allow_setup_violations
 
+# Delay cells from the hold repair can drive long wires, as in the partition (runs/015).
+repair_design
+repair_timing -hold -hold_margin $patch_hold_margin -allow_setup_violations
+
 # SYNCHRONISER CLEARS
 # In shift, rst_n and presetn reach the clears of the reset synchronisers next to the ports with
 # no more delay than the wire, and miss removal by up to 0.54 ns at the fast corner (runs/012
