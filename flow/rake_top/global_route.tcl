@@ -26,6 +26,8 @@ foreach corner $::env(CORNERS) {
     [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
 }
 puts $channel [band_utilisation]
+set crossing [crossings_in_guides]
+puts $channel "upright crossings: [llength $crossing] nets on TopMetal1 over a partition outside the strips [lrange $crossing 0 9]"
 close $channel
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -scene slow -format full_clock_expanded >> $report

@@ -373,8 +373,8 @@ proc place_in_band {inst regions} {
 # Repair puts repeaters on a net's straight path, and those over a partition are moved back to the
 # band at the chain's start, which leaves wires of up to 3.4 mm with no repeater (runs/011). A long
 # net with a single load therefore gets its repeaters here, on a path of one or two bends through
-# the bands and channels. A path may cross a partition upright on TopMetal1, or level only inside a
-# strip. Repeaters stand every spacing um on free ground, and also where the path leaves free ground
+# the bands and channels. A path crosses a partition level only inside a strip, and upright only if
+# no other path is shorter by its cost. Repeaters stand every spacing um on free ground, and also where the path leaves free ground
 # and where it comes back to it.
 proc free_region_at {x y} {
   foreach region [[ord::get_db_block] getRegions] {
@@ -386,8 +386,9 @@ proc free_region_at {x y} {
   return ""
 }
 
-# Cost of a path of corner points: its length, and ten times what runs level over a partition
-# outside the strips, where no track lies.
+# Cost of a path of corner points: its length, and ten times what runs over a partition, level
+# outside the strips, where no track lies, or upright, where the global router finds no TopMetal1
+# (see UPRIGHT CROSSINGS below).
 proc path_cost {path strips step} {
   set cost 0.0
   foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
@@ -395,7 +396,17 @@ proc path_cost {path strips step} {
     lassign $to x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     set cost [expr {$cost + $length}]
-    if {$y0 != $y1 || $length == 0} {
+    if {$length == 0} {
+      continue
+    }
+    if {$x0 == $x1} {
+      set count [expr {int($length / $step)}]
+      for {set index 0} {$index < $count} {incr index} {
+        set y [expr {$y0 + ($y1 - $y0) * ($index + 0.5) / $count}]
+        if {[free_region_at $x0 $y] eq ""} {
+          set cost [expr {$cost + 10.0 * $step}]
+        }
+      }
       continue
     }
     set in_strip 0
@@ -529,6 +540,180 @@ proc plan_repeaters {buffer_cell spacing min_length} {
     incr planned
   }
   puts "plan_repeaters: $added repeaters on $planned nets of over [expr {$min_length / $dbu}] um"
+}
+
+# UPRIGHT CROSSINGS
+# Over a partition the global router finds TopMetal1 capacity only inside the Metal5 strips, although
+# the layer is open there between the partition's supply straps. A net whose driver stands below or
+# above a partition and whose loads stand on its other side, inside its x range, runs straight up
+# over it: such nets made 386 of run 016's 398 overflow, and detailed routing once shorted a strap
+# on one of them (runs/012). Each such crossing goes round instead: a buffer below and one above the
+# partition in the free ground beside it, on its side nearer to the net, joined up that side's band
+# or channel. The far loads move to the far buffer, which may cross the next partition in turn.
+
+# The partitions' boxes in dbu, each with the x of the free ground just west and east of it.
+proc partition_corridors {} {
+  global partition_places
+  set block [ord::get_db_block]
+  set inset [expr {round(5 * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach {name place} $partition_places {
+    set box [[$block findInst $name] getBBox]
+    set west ""
+    set east ""
+    foreach region [$block getRegions] {
+      set free [lindex [$region getBoundaries] 0]
+      if {[$free yMax] <= [$box yMin] || [$free yMin] >= [$box yMax]} {
+        continue
+      }
+      if {[$free xMax] <= [$box xMin] && ($west eq "" || [$free xMax] > $west + $inset)} {
+        set west [expr {max([$free xMin], [$free xMax] - $inset)}]
+      }
+      if {[$free xMin] >= [$box xMax] && ($east eq "" || [$free xMin] < $east - $inset)} {
+        set east [expr {min([$free xMax], [$free xMin] + $inset)}]
+      }
+    }
+    if {$west eq "" || $east eq ""} {
+      error "partition_corridors: $name has no free ground on both sides"
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax] $west $east]
+  }
+  return $boxes
+}
+
+# A pin's position, for an instance pin or a port.
+proc pin_xy {pin} {
+  if {[string match "*dbBTerm*" $pin]} {
+    set box [$pin getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [$pin getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc detour_crossings {buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set boxes [partition_corridors]
+  set regions [$block getRegions]
+  set added 0
+  set crossings 0
+  set index 0
+  set pending [$block getNets]
+  while {[llength $pending]} {
+    set created {}
+    foreach net $pending {
+      if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
+      }
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set driver $bterm
+        } else {
+          lappend loads $bterm
+        }
+      }
+      if {$driver eq "" || ![llength $loads]} {
+        continue
+      }
+      lassign [pin_xy $driver] xd yd
+      foreach box $boxes {
+        lassign $box name x0 y0 x1 y1 west east
+        if {$xd < $x0 || $xd > $x1 || ($yd >= $y0 && $yd <= $y1)} {
+          continue
+        }
+        set below [expr {$yd < $y0}]
+        set far {}
+        set sum 0
+        foreach load $loads {
+          lassign [pin_xy $load] xl yl
+          if {$xl >= $x0 && $xl <= $x1 && (($below && $yl > $y1) || (!$below && $yl < $y0))} {
+            lappend far $load
+            incr sum $xl
+          }
+        }
+        if {![llength $far]} {
+          continue
+        }
+        set aim [expr {($xd + $sum / [llength $far]) / 2}]
+        set x [expr {$aim - $x0 < $x1 - $aim ? $west : $east}]
+        set near_y [expr {$below ? $y0 - [$master getHeight] : $y1 + [$master getHeight]}]
+        set far_y [expr {$below ? $y1 + [$master getHeight] : $y0 - [$master getHeight]}]
+        while {[$block findInst "crossing_$index"] ne "NULL" || [$block findInst "crossing_[expr {$index + 1}]"] ne "NULL"} {
+          incr index 2
+        }
+        set first [odb::dbInst_create $block $master "crossing_$index"]
+        set second [odb::dbInst_create $block $master "crossing_[expr {$index + 1}]"]
+        foreach {inst y} [list $first $near_y $second $far_y] {
+          $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+          $inst setPlacementStatus PLACED
+          place_in_band $inst $regions
+        }
+        [$first findITerm A] connect $net
+        set side [odb::dbNet_create $block "crossing_${index}_net"]
+        [$first findITerm X] connect $side
+        [$second findITerm A] connect $side
+        set beyond [odb::dbNet_create $block "crossing_[expr {$index + 1}]_net"]
+        [$second findITerm X] connect $beyond
+        foreach load $far {
+          $load disconnect
+          $load connect $beyond
+        }
+        lappend created $beyond
+        incr added 2
+        incr index 2
+        incr crossings
+        break
+      }
+    }
+    set pending $created
+  }
+  puts "detour_crossings: $crossings partition crossings go round, $added buffers"
+  return $crossings
+}
+
+# Nets whose global route runs on TopMetal1 over a partition outside its strips, by name.
+proc crossings_in_guides {} {
+  set block [ord::get_db_block]
+  set strips [partition_strips]
+  set boxes [partition_corridors]
+  set names {}
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      set box [$guide getBox]
+      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+      set over 0
+      foreach partition $boxes {
+        lassign $partition name x0 y0 x1 y1
+        if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1} {
+          set over 1
+        }
+      }
+      foreach strip $strips {
+        if {$cy >= [lindex $strip 0] && $cy <= [lindex $strip 1]} {
+          set over 0
+        }
+      }
+      if {$over} {
+        lappend names [$net getName]
+        break
+      }
+    }
+  }
+  return $names
 }
 
 # PORT BUFFERS

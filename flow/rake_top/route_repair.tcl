@@ -42,6 +42,7 @@ foreach {name place} $partition_places {
 }
 puts "global_route: $diodes antenna diodes at the partitions"
 join_bands
+detour_crossings $repeater_buffer
 global_connect
 detailed_placement
 
@@ -62,6 +63,8 @@ repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 join_bands
+# Repair's buffers can make new crossings (runs/016: cfg_addr[1] to a buffer in the channel).
+detour_crossings $repeater_buffer
 detailed_placement
 buffer_bare_ports $port_buffer
 check_placement -verbose
