@@ -691,6 +691,9 @@ puts "cts: [llength $reset_cells] reset chain buffers"
 plan_repeaters $repeater_buffer $repeater_spacing $repeater_min_length
 keep_in_bands
 detailed_placement
+# Crossings left by placement's repair go round the partitions before this stage's repair.
+detour_crossings $repeater_buffer
+detailed_placement
 global_connect
 set_dont_touch [get_cells rstbuf_*]
 

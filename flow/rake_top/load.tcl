@@ -625,10 +625,13 @@ proc detour_crossings {buffer_cell} {
       if {$driver eq "" || ![llength $loads]} {
         continue
       }
+      if {![string match "*dbBTerm*" $driver] && [string match "*slgcp*" [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
       lassign [pin_xy $driver] xd yd
       foreach box $boxes {
         lassign $box name x0 y0 x1 y1 west east
-        if {$xd < $x0 || $xd > $x1 || ($yd >= $y0 && $yd <= $y1)} {
+        if {$xd <= $x0 || $xd >= $x1 || ($yd >= $y0 && $yd <= $y1)} {
           continue
         }
         set below [expr {$yd < $y0}]
@@ -636,7 +639,7 @@ proc detour_crossings {buffer_cell} {
         set sum 0
         foreach load $loads {
           lassign [pin_xy $load] xl yl
-          if {$xl >= $x0 && $xl <= $x1 && (($below && $yl > $y1) || (!$below && $yl < $y0))} {
+          if {$xl > $x0 && $xl < $x1 && (($below && $yl > $y1) || (!$below && $yl < $y0))} {
             lappend far $load
             incr sum $xl
           }
@@ -648,7 +651,8 @@ proc detour_crossings {buffer_cell} {
         set x [expr {$aim - $x0 < $x1 - $aim ? $west : $east}]
         set near_y [expr {$below ? $y0 - [$master getHeight] : $y1 + [$master getHeight]}]
         set far_y [expr {$below ? $y1 + [$master getHeight] : $y0 - [$master getHeight]}]
-        while {[$block findInst "crossing_$index"] ne "NULL" || [$block findInst "crossing_[expr {$index + 1}]"] ne "NULL"} {
+        while {[$block findInst "crossing_$index"] ne "NULL" || [$block findInst "crossing_[expr {$index + 1}]"] ne "NULL" \
+            || [$block findNet "crossing_${index}_net"] ne "NULL" || [$block findNet "crossing_[expr {$index + 1}]_net"] ne "NULL"} {
           incr index 2
         }
         set first [odb::dbInst_create $block $master "crossing_$index"]
@@ -677,6 +681,11 @@ proc detour_crossings {buffer_cell} {
     }
     set pending $created
   }
+  # Repair's unbuffering would undo a detour, so the buffers keep their place and size.
+  set buffers [get_cells -quiet crossing_*]
+  if {[llength $buffers]} {
+    set_dont_touch $buffers
+  }
   puts "detour_crossings: $crossings partition crossings go round, $added buffers"
   return $crossings
 }
@@ -686,6 +695,7 @@ proc crossings_in_guides {} {
   set block [ord::get_db_block]
   set strips [partition_strips]
   set boxes [partition_corridors]
+  set edge [expr {round(20 * [$block getDbUnitsPerMicron])}]
   set names {}
   foreach net [$block getNets] {
     foreach guide [$net getGuides] {
@@ -693,18 +703,21 @@ proc crossings_in_guides {} {
         continue
       }
       set box [$guide getBox]
-      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
-      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
       set over 0
       foreach partition $boxes {
         lassign $partition name x0 y0 x1 y1
-        if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1} {
-          set over 1
+        set low [expr {max($y0, [$box yMin])}]
+        set high [expr {min($y1, [$box yMax])}]
+        # A guide's gcells at a partition's edge reach a few um over it.
+        if {min($x1, [$box xMax]) <= max($x0, [$box xMin]) || $high - $low <= $edge} {
+          continue
         }
-      }
-      foreach strip $strips {
-        if {$cy >= [lindex $strip 0] && $cy <= [lindex $strip 1]} {
-          set over 0
+        # Over the partition, and not wholly inside one strip.
+        set over 1
+        foreach strip $strips {
+          if {$low >= [lindex $strip 0] && $high <= [lindex $strip 1]} {
+            set over 0
+          }
         }
       }
       if {$over} {

@@ -150,6 +150,11 @@ check_antennas -report_file build/flow/rake_top/5_4_antennas_before.rpt
 set diodes [add_antenna_diodes build/flow/rake_top/5_4_antennas_before.rpt patch_antenna]
 puts "patch: [llength $diodes] antenna diodes"
 
+# CROSSINGS
+# A buffer that the repairs above added can make an upright crossing, which goes round as in the
+# route repair stage. Its nets are routed again below with the others on changed cells.
+detour_crossings $repeater_buffer
+
 # PLACEMENT
 set changed {}
 foreach inst [$block getInsts] {
@@ -208,6 +213,8 @@ foreach net [dict values $touched] {
 puts "patch: wires of [dict size $touched] nets removed, $shorts of them named by the router's violations"
 global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file build/flow/rake_top/5_4_congestion.rpt
+set crossing [crossings_in_guides]
+puts "patch: upright crossings: [llength $crossing] nets on TopMetal1 over a partition outside the strips [lrange $crossing 0 9]"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -63,8 +63,12 @@ repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 join_bands
-# Repair's buffers can make new crossings (runs/016: cfg_addr[1] to a buffer in the channel).
-detour_crossings $repeater_buffer
+# Repair's buffers can make new crossings (runs/016: cfg_addr[1] to a buffer in the channel). Their
+# detours are repaired by sizing only, which makes no new buffer.
+if {[detour_crossings $repeater_buffer]} {
+  estimate_parasitics -placement
+  repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -setup_margin $setup_margin
+}
 detailed_placement
 buffer_bare_ports $port_buffer
 check_placement -verbose

@@ -89,7 +89,9 @@ set wire_signal_capacitance 1.935E-04
 set wire_clock_capacitance 1.553E-04
 
 # ROUTING LAYERS
-# Signals may use TopMetal1 over the partitions, between their supply straps.
+# TopMetal1 is open over the partitions between their supply straps, but the global router sees
+# capacity there only inside the strips, so no net is planned to cross a partition upright
+# (detour_crossings in load.tcl, runs/018).
 set signal_layers {Metal2 TopMetal1}
 # The south band's register logic overflowed Metal3 at 0.5 and spilled onto TopMetal1 over the
 # partitions, where detailed routing left shorts at their supply straps, and the vertical channel
