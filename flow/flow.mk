@@ -84,7 +84,7 @@ $(PART_BUILD)/5_4_eco.odb: flow/rake_part/eco.tcl $(PART_BUILD)/5_3_antennas.odb
 	$(PART_STAGE)
 
 # Pins that the ECO's full reroute left over their limits are mended on the routed database.
-$(PART_BUILD)/5_5_patch.odb: flow/rake_part/patch.tcl flow/rake_part/extract.tcl $(PART_BUILD)/5_4_eco.odb $(PART_COMMON)
+$(PART_BUILD)/5_5_patch.odb: flow/rake_part/patch.tcl flow/rake_part/extract.tcl flow/rake_part/clock_balance.tcl $(PART_BUILD)/5_4_eco.odb $(PART_COMMON)
 	$(PART_STAGE)
 
 $(PART_BUILD)/6_final.odb: flow/rake_part/final.tcl $(PART_BUILD)/5_5_patch.odb $(PART_COMMON)

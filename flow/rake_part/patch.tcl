@@ -50,6 +50,22 @@ foreach inst [$block getInsts] {
 set_max_transition $eco_max_slew [current_design]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
+# CLOCK BALANCE
+# The ECO balances the tree before its full reroute, and the routed wires move it again: run 015's
+# port gate, delayed by two buffers for being 0.19 ns early, came out 0.41 ns late, and the
+# partition's registers spread over 0.72 ns against the 0.7 ns allowed over all four partitions.
+# The ECO's delay buffers that leave their gate late go again, and the earliest leaf nets get a
+# buffer ahead of their loads.
+source flow/rake_part/clock_balance.tcl
+set registers {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    lappend registers [$inst getName]
+  }
+}
+set clock_nets [remove_late_delays $registers $patch_clock_late]
+lappend clock_nets {*}[delay_early_leaves $registers $patch_clock_early $eco_clock_delay_buffer]
+
 # SETUP AND HOLD
 # The full reroute of the ECO moves port paths by a tenth of a nanosecond either way, so both are
 # repaired again here on the final wires.
@@ -117,6 +133,9 @@ foreach inst $changed {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $clock_nets {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {

@@ -108,3 +108,5 @@ set eco_clock_sink_slew 0.15
 set eco_clock_sink_buffer sg13g2_buf_4
 set eco_port_late 0.35
 set eco_port_buffer_delay 0.15
+set patch_clock_late 0.25
+set patch_clock_early 0.2
