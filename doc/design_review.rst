@@ -6,7 +6,8 @@ and a second reading of the plan later added R7 and R8. R9 to R11 come
 from a reading of the first three changes made after the RTL freeze
 (:doc:`spec`, section 'Changes after the freeze'). R12 onward come from a
 reading of three flow changes made after run 014 (section 'Flow changes
-after run 014' below). Each finding below was shown with a concrete failing
+after run 014' below), and R16 from a reading of the fix of R13 (section
+'Partition crossings' below). Each finding below was shown with a concrete failing
 case. The fixes of R1 to R11 are part of :doc:`spec` and :doc:`floorplan`,
 and each of those findings has a run that covers it. From R12 on, a fix
 that has not been made is our request, and the last column says 'open'
@@ -214,6 +215,22 @@ until a run covers it. Bench runs are named by their ``+test=`` argument.
        register that no net above its leaf can serve stops the stage.
      - sign-off's ``clocks`` check of ``rake_part`` (port skew at every
        corner, run 015)
+   * - R16
+     - The first fix of R13 (commit ``45800cd``) sent upright crossings
+       round the partitions only after the last repair of the route repair
+       stage. On run 018's placement the detour of ``net22356`` took its
+       far load from -0.397 to -1.465 ns of setup on placement estimates,
+       and nothing repaired it before the patch. The patch stage could
+       still make crossings and never looked for them, and the guide check
+       tested only each guide's centre.
+     - high
+     - Detour before the repair of each stage (clock stage and route
+       repair), sizing repair after the second detour, a detour in the
+       patch, the detour buffers kept from unbuffering, and the guide check
+       by overlap (commit ``89eca0f``, below).
+     - global routing of run 018 (TopMetal1 overflow and the guide check),
+       sign-off's ``slack``, ``routing`` and ``lvs`` checks of ``rake_top``,
+       open
 
 The outline part of R6 is covered by the outlines derived in
 :doc:`floorplan` from the frozen RTL (runs 007 and 008). R4 needs flat
@@ -431,3 +448,52 @@ about 0.14 ns, nearly all of the 0.15 ns that the step keeps below
 sign-off's 0.5 ns, so a register that the step leaves just inside its
 bound can fail sign-off. In run 015 the farthest register stays inside the
 limit at every corner (0.248 ns at typical and 0.204 ns at fast).
+
+Partition crossings
+-------------------
+
+R13 assumed that global routing lacked TopMetal1 capacity in single
+columns between the partition's straps. On run 018's placement it lacks it
+everywhere over a partition outside the Metal5 strips: along x = 1,000 um
+every gcell over ``u_part0`` showed its TopMetal1 capacity used up, and
+inside the strips two of three tracks were free. A variant that put the
+crossing between two straps kept its 193 overflow. The partition's
+abstract leaves TopMetal1 open, and why the router blocks it there was not
+found; the installed router's source was not read. The fix therefore keeps
+top signals off TopMetal1 over the partitions: ``plan_repeaters`` weighs an
+upright run over a partition like a level one, and ``detour_crossings``
+sends a crossing round through the band or channel beside the partition,
+with a buffer below and one above it.
+
+We read commit ``45800cd`` against the scripts and ran short sessions on
+run 018's placed top (placement estimates, ideal clocks):
+
+* The detour of ``net22356`` adds about 1.4 mm of wire and a 1.55 mm side
+  net, and took its far load from -0.397 to -1.465 ns, the worst setup of
+  the design at that point. The second call came after the stage's last
+  repair, so such a loss would reach routing unrepaired (R16).
+* The patch adds buffers, and ``join_bands`` places them by their own
+  position, the way ``cfg_addr[1]``'s buffer reached the channel in run
+  016. The patch neither detoured nor checked.
+* The guide check took a guide's centre. A long guide whose centre falls
+  in a strip or the channel was not counted.
+* ``detour_crossings`` leaves to the router a net whose far loads lie
+  outside the partition's x range (44 nets on this placement) or whose
+  driver does (19 nets and 4 ports). In every session the router took these
+  round the partitions. The far buffer stands beside the partition, so a
+  net that also crosses the partition above is left to the router there too.
+* The planned repeaters in the vertical channel rose from 100 to 225, about
+  9% of its rows.
+* Gated clock nets are not typed as clocks, and the detour skipped only
+  typed ones.
+
+Commit ``89eca0f`` takes up the first three points and the last: the detour
+runs before each stage's repair, the second one in the route repair stage is
+followed by sizing only, the patch detours its own crossings and prints the
+guide check, the buffers are do-not-touch, clock gate outputs are skipped,
+and the check counts a TopMetal1 guide that reaches over 20 um into a
+partition outside the strips. On the placement it names ``net22356``
+without the detour and no net with it. Whether the loss is repaired, and
+whether detailed routing leaves TopMetal1 over the partitions clean, is for
+run 018's routed top and its sign-off.
+
