@@ -681,9 +681,12 @@ proc detour_crossings {buffer_cell} {
     }
     set pending $created
   }
-  # Repair's unbuffering would undo a detour, so the buffers keep their place and size.
+  # Repair's unbuffering would undo a detour, so the buffers keep their place and size. global_connect
+  # skips a do-not-touch cell, so the supplies are joined first.
   set buffers [get_cells -quiet crossing_*]
   if {[llength $buffers]} {
+    unset_dont_touch $buffers
+    global_connect
     set_dont_touch $buffers
   }
   puts "detour_crossings: $crossings partition crossings go round, $added buffers"
