@@ -8,6 +8,10 @@ set_propagated_clock [all_clocks]
 # Fill cells came after the last connection, so their rails join the nets here.
 global_connect
 
+# NAMES
+# Every port's net carries the port's name in the netlist (see keep_port_net_names).
+keep_port_net_names
+
 # OUTPUTS
 # They are written before extraction, which drops the router's patches from the wires. The DEF goes
 # where the flow's GDS merge expects it, since its layer file counts LEF paths from there.

@@ -591,6 +591,34 @@ proc pin_xy {pin} {
   return [list $x $y]
 }
 
+# A port moved to a new net leaves its old net, which still carries the port's name, and the netlist
+# writer then merges both under that name (run 018: a loop through each detour of scan_out[0] to
+# scan_out[3], and two drivers on each). The net that holds a port takes the port's name, and the
+# old net a name of its own.
+proc keep_port_net_names {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name} {
+      continue
+    }
+    set other [$block findNet $name]
+    if {$other ne "NULL"} {
+      set index 0
+      while {[$block findNet "${name}_feed_$index"] ne "NULL"} {
+        incr index
+      }
+      $other rename "${name}_feed_$index"
+    }
+    $net rename $name
+    incr renamed
+  }
+  puts "keep_port_net_names: $renamed port nets renamed"
+  return $renamed
+}
+
 proc detour_crossings {buffer_cell} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
@@ -681,6 +709,7 @@ proc detour_crossings {buffer_cell} {
     }
     set pending $created
   }
+  keep_port_net_names
   # Repair's unbuffering would undo a detour, so the buffers keep their place and size. global_connect
   # skips a do-not-touch cell, so the supplies are joined first.
   set buffers [get_cells -quiet crossing_*]
