@@ -110,3 +110,6 @@ set eco_port_late 0.35
 set eco_port_buffer_delay 0.15
 set patch_clock_late 0.25
 set patch_clock_early 0.2
+# Hold uncertainty at the registers behind the patch's clock sink buffers: the SDC's 0.05 ns and 0.1 ns
+# for the buffer's own wires.
+set patch_sink_hold 0.15
