@@ -34,7 +34,7 @@ $(SKY130_BUILD)/rake_top.v: flow/sky130/rake_top.mk flow/sky130/clocks.sdc flow/
 $(SKY130_BUILD)/cells.md: scripts/sky130_cells.py $(SKY130_BUILD)/rake_part.v $(SKY130_BUILD)/rake_top.v
 	$(SKY130_TIME) python3 scripts/sky130_cells.py --ihp $(IHP_PART_SYNTH) $(IHP_TOP_SYNTH) \
 	  --sky130 $(SKY130_BUILD)/rake_part.v $(SKY130_BUILD)/rake_top.v \
-	  --rtl designs/rake_top.json --out $@
+	  --rtl designs/rake_top.json --out $@ || { rm -f $@; exit 1; }
 	cat $@
 
 # Each altered copy of the sky130 netlists must fail the checks.

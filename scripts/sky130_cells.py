@@ -163,7 +163,11 @@ class Netlist:
         for name in self.copies:
             if base(name) == "rake_clock_gate":
                 leaf = self.leaf(name)
-                if sum(leaf.values()) != 1 or not any(kit["gate"].match(kind) for kind in leaf):
+                # One kit gate, and beside it only the enable's logic (the gate opens during reset).
+                gate_cells = sum(count for kind, count in leaf.items() if kit["gate"].match(kind))
+                other_state = [kind for kind in leaf
+                               if not kit["gate"].match(kind) and (kind in self.storage or kind in self.gates)]
+                if gate_cells != 1 or other_state:
                     found.append(f"{self.path}: {name} holds {dict(leaf)}, not one {kit['gate'].pattern} cell")
             if base(name) in kit["macros"]:
                 for macro, expected in kit["macros"][base(name)].items():
