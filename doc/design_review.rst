@@ -164,9 +164,11 @@ until a run covers it. Bench runs are named by their ``+test=`` argument.
        ``test_mode`` has no arcs. The top's sign-off then no longer times
        ``rst_n`` through the bypass in ``shift``, and flat timing does
        (below).
-     - sign-off's ``slack`` check of ``rake_top`` in ``func`` (run 016),
-       and ``check-flat-timing`` in ``shift`` at slow and fast on run 016's
-       final netlists for the reset paths that the views leave out (open)
+     - sign-off's ``slack`` check of ``rake_top`` (run 018: 42 of 42), and
+       ``check-flat-timing`` in ``shift`` at slow and fast on run 018's final
+       netlists for the reset paths that the views leave out (run 018: no
+       reset path among the misses; shift hold fails by 0.034 ns at the
+       sample port, open)
    * - R13
      - With the new floorplan, ``cfg_addr[1]`` runs from its driver in the
        south band (x = 1,008 um) straight up over ``u_part0`` to a repair
@@ -183,7 +185,7 @@ until a run covers it. Bench runs are named by their ``+test=`` argument.
        TopMetal1 supply straps, or it goes up the vertical channel. The
        global route is checked for TopMetal1 overflow over the partitions.
      - sign-off's ``routing`` and ``lvs`` checks of ``rake_top``
-       (run 016), open
+       (run 018: both pass, no net on TopMetal1 over a partition)
    * - R14
      - The north band gave eight rows to the south band. In run 016's
        global placement its cells needed 73% of its free area, so the
@@ -199,7 +201,8 @@ until a run covers it. Bench runs are named by their ``+test=`` argument.
        band's extra 30.24 um to 3,479.70 um (aspect ratio 1.08). The flow's
        settings and :doc:`floorplan` give the band's measured figures.
      - sign-off's ``slack`` and ``routing`` checks of ``rake_top``
-       (run 016), open
+       (run 018: both pass; the die kept its locked outline, so the band
+       stayed at 189.0 um)
    * - R15
      - The ECO balances the port registers' clocks before it routes the
        whole partition again, on a tree whose newest clock nets have no
@@ -213,8 +216,8 @@ until a run covers it. Bench runs are named by their ``+test=`` argument.
        from and to ports, the two stages of ``u_reset/u_sync`` included),
        and moves or delays them before its incremental route. A late
        register that no net above its leaf can serve stops the stage.
-     - sign-off's ``clocks`` check of ``rake_part`` (port skew at every
-       corner, run 015)
+     - sign-off's ``clocks`` check of ``rake_part`` (run 017: 10 of 10,
+       with the patch's clock balance)
    * - R16
      - The first fix of R13 (commit ``45800cd``) sent upright crossings
        round the partitions only after the last repair of the route repair
@@ -228,9 +231,9 @@ until a run covers it. Bench runs are named by their ``+test=`` argument.
        repair), sizing repair after the second detour, a detour in the
        patch, the detour buffers kept from unbuffering, and the guide check
        by overlap (commit ``89eca0f``, below).
-     - global routing of run 018 (TopMetal1 overflow and the guide check),
-       sign-off's ``slack``, ``routing`` and ``lvs`` checks of ``rake_top``,
-       open
+     - global routing of run 018 (no overflow on any layer, the guide
+       check names no net), sign-off's ``slack``, ``routing`` and ``lvs``
+       checks of ``rake_top`` (run 018: all pass)
 
 The outline part of R6 is covered by the outlines derived in
 :doc:`floorplan` from the frozen RTL (runs 007 and 008). R4 needs flat
@@ -496,4 +499,12 @@ partition outside the strips. On the placement it names ``net22356``
 without the detour and no net with it. Whether the loss is repaired, and
 whether detailed routing leaves TopMetal1 over the partitions clean, is for
 run 018's routed top and its sign-off.
+
+Run 018 routed the top with the fix: no overflow on any layer at global
+routing, no router violation after five iterations, and sign-off's
+``routing``, ``lvs``, ``antenna`` and ``slack`` checks pass. The detour
+also moved four ``scan_out`` ports to new nets, whose old nets kept the
+ports' names, and the netlist writer merged each pair; sign-off's
+``structure`` check found the loops, and the final stage now renames such
+nets (commit ``8960ee9``, :doc:`../runs/018_top_sixth_pass`).
 

@@ -30,9 +30,18 @@ record says otherwise. Clocks are ideal until the clock tree is built.
                                 sign-off
    013   rake_part    346d9da   GDS, sign-off      +0.076   0.000    +0.041  0         0     0.612 utilisation
    014   rake_top     74df540   global routing     -0.260   -0.621   -0.010  2,332     n/a   die 12.98 mm2
+   015   rake_part    4798790   GDS, part of a     +0.459   0.000    +0.023  0         0     n/a
+                                sign-off run
+   016   rake_top     6281c99   global routing     -0.280   n/a      +0.052  411       n/a   die 12.98 mm2
+   017   rake_part    3eb645e   GDS, sign-off      +0.559   0.000    +0.042  0         0     0.614 utilisation
+   018   rake_top     8960ee9   GDS, sign-off      +0.042   0.000    +0.013  0         0     die 12.98 mm2
    ===== ============ ========= ================== ======== ======== ======= ========= ===== ==================
 
-Runs 010 to 012: WNS, TNS and hold are the flow's own reports of the final
+Run 015's figures are the flow's final report; its sign-off run was
+stopped. Run 016's are the global route's. Runs 017 and 018: the flow's
+final reports (``6_final.rpt``), with sign-off's ``slack`` passing 42 of
+42 at both levels; run 017's row is its last build (C), and the DRC
+column counts the router's violations. Runs 010 to 012: WNS, TNS and hold are the flow's own reports of the final
 databases (``6_final.rpt``); for run 010 sign-off's ``slack`` passed every
 mode and corner. From run 013 on, the flow reads one SPEF per corner at
 sign-off's capacitance, so its final report gives sign-off's slack (run
@@ -55,3 +64,7 @@ violations; sign-off's drc passed on the top's GDS of both runs (record
 * :doc:`012_top_third_pass`
 * :doc:`013_partition_third_pass`
 * :doc:`014_top_fourth_pass`
+* :doc:`015_partition_fourth_pass`
+* :doc:`016_top_fifth_pass`
+* :doc:`017_partition_fifth_pass`
+* :doc:`018_top_sixth_pass`

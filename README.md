@@ -8,27 +8,32 @@ identical hardened partitions (`rake_part`, four users each) under a top
 (`rake_top`), with 20 SRAM macros, and it is kept synthesisable on sky130hd
 as the reference.
 
-![Routed partition](runs/pictures/rake_part_final.png)
+<img src="runs/pictures/rake_top_final_018.png" alt="Routed top" width="320">
 
-The routed partition (run 010): four symbol buffers in rows along the north
-and south edges, the sample buffer beside the west pins, and the logic band
-between them, which also holds the four Metal5 strips left to the top.
+The routed top of run 018: the four partitions (grey), the TFCI and TPC
+units in the north band, the sample and symbol ports' units in the west and
+east bands, and the APB side and registers in the south band.
 
-The design is **not signed off**, at either level. The RTL was frozen at
-commit `43f3d31` and changed after that for the failures of the top's
-sign-off run 012 (five changes, listed with their reasons in the
-specification's section on the freeze and reviewed as R9 to R11 in
-doc/design_review.rst). On the changed RTL, the partition's whole sign-off
-run (run 013) ends in **SIGNOFF FAIL**. Its timing, electrical, LVS, IR,
-gate-level and bench checks pass, but a scan chain that ended on an output
-port register put two ports on one net, hold repair built a loop through
-them (structure, equivalence with the synthesised netlist and the RTL),
-and the port registers' clock spread is 0.518 ns against 0.5. The stitch
-stage now buffers each `scan_out`, and the partition must be built again
-from it. The top (run 014) was taken to global routing with port buffers,
-the response joins and the south pins under `u_part0`; its last whole
-sign-off run is run 012's (**SIGNOFF FAIL**). Open items are listed below,
-in `signoff/pending` and in the run records.
+The design is **not signed off**, and release 1.0 has not been cut. The RTL
+was frozen at commit `43f3d31` and changed after that for the failures of
+the top's sign-off run 012 (listed with their reasons in the
+specification's section on the freeze, reviewed as R9 to R11 in
+doc/design_review.rst). On that RTL the partition (run 017, commit
+`3eb645e`) and the top (run 018, commit `8960ee9`) were built to GDS on
+one machine, and each had a whole sign-off run with `--record`:
+
+- `rake_part`: **SIGNOFF FAIL**, 28 checks passed and one failed: `rtl`, which finds 836 registers of the channel estimator's ring whose next states do not match the RTL (equivalence of the synthesised and final netlists, the bench, gatesim and mutants pass). Slack 42 of 42, electrical, clocks, DRC, LVS, antennas and IR pass.
+- `rake_top`: the whole run had passed every check but `drc` when this table was written (slack 42 of 42, electrical, clocks, routing, LVS, antennas, IR, gatesim 8 of 8, rtl, mutants, structure); its verdict is in run record 018.
+
+The project's own checks on the final netlists pass for scan shift through
+all six chains, the four-state run, utilisation and channels, the sky130
+cell table and the TPC comparison (its result is in run record 018). Flat timing across both
+levels misses by -0.186 ns of setup and -0.034 ns of hold, and the clock
+skew over the four partitions is 0.781 ns against 0.7. These runs were
+made stage by stage, with two shortcuts that a clean `make signoff` does
+not take (run records 017 and 018); one `make signoff` on a clean checkout
+has not been run on this state. Open items are in `signoff/pending` and
+below.
 
 ## Targets and results
 
@@ -38,30 +43,55 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| partition setup and hold | 10.016 ns, slack at least 0 | every mode and corner met (42 of 42); the flow's report with sign-off's corner wires: setup +0.076 ns at slow, hold +0.041 ns at fast | 013, `346d9da` | met |
-| partition electrical | Liberty and SDC limits | 19 of 19, SRAM pins included | 013, `346d9da` | met |
-| partition clock pins | 150 ps at typical; port registers within 300 ps or 3% of the period (with macros 500 ps) of their mean | clocks 9 of 10: port skew 0.518 ns at slow (`tfs_valid` at 3.2 ns, mean 2.682 ns, 2 of 253 port registers over) | 013, `346d9da` | open |
-| partition DRC, LVS, antennas | clean | lvs 11 of 11, antenna and routing pass; drc 3 of 3 | 013, `346d9da` | met |
-| partition whole sign-off | SIGNOFF PASS | SIGNOFF FAIL (whole run with `--record`; runs/signoff.csv): 25 passed; failed structure (a loop and fighting drivers on `tfs_data[4]`), equiv and rtl (the same loop) and clocks (port skew 0.518 ns); slack 42 of 42 (setup +0.080 ns, hold +0.041 ns), drc, lvs, gatesim, mutants and ir pass | 013, `346d9da` | open |
-| partition gate-level bench | passes from three random starts and all ones | gatesim 8 of 8 | 013, `346d9da` | met |
-| partition static IR drop | 2.0% | ir 2 of 2 | 013, `346d9da` | met |
-| clock insertion and skew over the four partitions | 5.1 ns, 0.7 ns | run 012: 4.465 ns and 0.696 ns over 25,360 partition flops (flat timing, slow); not measured on this state, whose top is not routed; the partition's own register clock pins spread from 2.602 to 3.404 ns in run 013's ECO | 012, 013 | open |
-| top whole sign-off | SIGNOFF PASS | last whole run: SIGNOFF FAIL (run 012, setup -0.528 ns across the die, a short on TopMetal1, 4 antenna nets, slew and capacitance pins, 58 ports without a buffer, gatesim from random starts). This state: gatesim's runs from random starts pass on the synthesised netlist; the top reached global routing with 2,332 overflow and -0.260 ns of setup at slow | 012, 014 | open (signoff/pending) |
-| die outline | aspect 1.0 to 1.3, channels at most 40 um | 3,763.36 x 3,449.46 um (1.09), channels 40 and 39.9 um | 008, `a57a0bc` | met |
-| partition outline | 53% starting utilisation, aspect 1.0 to 1.3 | 1,650 x 1,542.24 um (1.07), 53.2% at the floorplan | 007, `a57a0bc` | derived |
-| sample interval | 13 cycles | 13 | bench workload, 005 | met |
-| TPC latency | at most 13 cycles | 12, with the TPC unit's arrival registers | bench workload, 014 | met |
-| bench runs | at most 12, under 40 s together | 4 runs, 76 s (sign-off's bench in the whole run of run 010) | 010, `b1bbdc2` | open |
-| coverage | lines and branches 90% | lines 100%, branches 97.7% | 005, `c968a52` | met |
-| mutants, partition | 85% of 30, 70% of 20 | pass (lock, design, bench, coverage and mutants, 5 of 5) | partial run on `dc2fa2d` | met |
-| mutants, top | 85% of 30, 70% of 20 | 27 of 30 and 16 of 20, with the register sweep, the TFCI decode near a tie and the reset pulse in test mode | partial run on `628c07c` with the bench of `f1b2c03` | met |
-| size | estimates 17,000 a partition and 15,000 the top | 33,431 a partition, 26,160 the top, 159,884 in all | 006, `43f3d31` | reported |
-| sky130 reference | same RTL, macros and clock-gate cell | 134,955 cells, 68 macros, 120 sdlclkp gates | 006, `43f3d31` | met |
-| IHP against sky130 TPC stream | identical over one slot | 256 TPC words identical over the workload, routed IHP netlists (top of run 012, partition of run 010) against the sky130 synthesised netlists | 012, `c8c1796` | met |
-| scan shift | every chain | partition of run 013: chains 0, 2 and 3 pass, chain 1 fails (its end shared a net with `tfs_data[4]`); top not routed in this state (run 012: 6 chains pass) | 013 | open |
-| four-state run | no unknown control output after reset | all known over 8,000 cycles, routed top and partition netlists | 012, `c8c1796` | met |
-| utilisation and channels | partition 53% at the floorplan (own check: 50 to 70% later), channels at most 40 um | 53.2% at the floorplan, 0.612 routed; channels 40.00 and 39.90 um | 012, `c8c1796` | met |
-| flat timing across the hierarchy | setup and hold at slow and fast, both modes | run 012: func setup -0.066 ns at slow, func hold -0.046 ns and shift hold -0.230 ns at fast; not run on this state | 012 | open |
+| partition whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed, `rtl` failed (836 ring registers of the channel estimator do not match the RTL); whole run with `--record` | 017, `3eb645e` | open |
+| partition setup and hold | 10.016 ns, slack at least 0 | slack 42 of 42 modes and corners; the flow's final report with sign-off's corner wires: setup +0.559 ns at slow, hold +0.042 ns at fast | 017 | met |
+| partition electrical and clock pins | Liberty and SDC limits; clock edges 150 ps at typical; port registers within 500 ps of their mean | electrical 19 of 19, clocks 10 of 10 | 017 | met |
+| partition DRC, LVS, antennas, IR | clean; 2.0% static drop | lvs 11 of 11, routing, antenna, ir 2 of 2 pass; drc 3 of 3 | 017 | met |
+| top whole sign-off | SIGNOFF PASS | every check but `drc` passed; verdict in run record 018 | 018, `8960ee9` | open |
+| top setup and hold | 10.016 ns (`clk`), slack at least 0 | slack 42 of 42; the flow's final report: setup +0.042 ns at slow, hold +0.013 ns at fast | 018 | met |
+| top routing, LVS, antennas, electrical | clean, no short | routing 6 of 6, lvs 11 of 11, antenna, electrical 19 of 19; no net on TopMetal1 over a partition; 0 router violations | 018 | met |
+| top gate-level bench | passes from three random starts and all ones | gatesim 8 of 8 on the final netlist | 018 | met |
+| top static IR drop | 1.0% | ir 2 of 2 | 018 | met |
+| clock insertion over the four partitions | 5.1 ns | 4.667 ns at slow, 2.160 ns at fast (flat timing) | 018 | met |
+| clock skew over the four partitions | 0.7 ns | 0.781 ns at slow, 0.409 ns at fast (flat timing); the partition's two latest registers got clock sink buffers in its patch | 018 | open |
+| top port flops of one interface | within 0.3 ns of their mean | six groups over, up to 0.676 ns (`u_part3` sir, tfs, rel, cfg, sym; `u_part1` sir) | 018 | open |
+| flat timing across the hierarchy | setup and hold at slow and fast, both modes | func setup -0.186 ns at slow (inside the top's TFCI unit), func and shift hold -0.034 ns at fast; shift setup passes | 018 | open |
+| scan shift | every chain | partition: 4 chains of 1,585; top: 6 chains (6,340 four times, 6,961 and 86), each pattern back after exactly its length | 017, 018 | met |
+| four-state run | no unknown control output after reset | all known over 8,000 cycles, final netlists | 018 | met |
+| utilisation and channels | partition 50 to 70%, channels at most 40 um | partition 0.614 routed; channels 40.00 and 39.90 um | 018 | met |
+| die and partition outlines | locked goals | die 3,763.36 x 3,449.46 um, partition 1,650 x 1,542.24 um (`goals` in both sign-off runs) | 017, 018 | met |
+| sample interval, TPC latency | 13 cycles, at most 13 | 13, 12 | bench, 018 | met |
+| bench runs | at most 12, under 40 s together | partition 4 runs in 85 s (sign-off's note) | 017 | open |
+| coverage | lines and branches 90% | coverage 3 of 3 at both levels | 017, 018 | met |
+| mutants | 85% of 30, 70% of 20 | mutants 2 of 2 at both levels (whole runs) | 017, 018 | met |
+| sky130 reference | same RTL, macros and clock-gate cell | checks pass: 120 clock gates on sdlclkp (each with its enable logic), 68 sky130 SRAM macros against 20 IHP, 32,407 flops on IHP; 135,768 sky130 cells against 161,029 IHP cells without counted-out buffers (synthesised IHP netlists; the final ones are flat) | 018, `ea24a20` | met |
+| IHP against sky130 TPC stream | identical over one slot | on the final routed netlists; result in run record 018 | 018 | open |
+
+
+### Closed in this state
+
+- The partition and the top route with no router violation, and the top has
+  no net over a partition on TopMetal1 (R13, R16); sign-off's routing, LVS
+  and antenna checks pass at both levels.
+- Gate-level runs from random starts pass at the top on the final netlist
+  (the clock gates open during reset).
+- Setup across the die, the port buffers, capacitance and slew, and the
+  antennas: sign-off's slack and electrical checks pass at both levels.
+- Scan shift through all six chains, the four-state run, utilisation and
+  channels, the sky130 cell table.
+
+### Open
+
+- The partition's `rtl` check (its ring registers do not match the RTL;
+  cause not found).
+- Flat timing across both levels: setup -0.186 ns and hold -0.034 ns.
+- Clock skew over the four partitions, 0.781 ns against 0.7, and the top's
+  port flop groups over 0.3 ns.
+- Bench time: 85 s for the partition's four runs against 40 s.
+- Folding the routine repairs into their stages (the partition's ECO still
+  routes everything again).
+- One `make signoff` on a clean checkout of this state, and release 1.0.
+
 
 ## Documents
 
@@ -71,8 +101,11 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
   of colliding requests
 - [doc/floorplan.rst](doc/floorplan.rst): floorplan, outlines, clocking and
   power
-- [doc/design_review.rst](doc/design_review.rst): review findings R1 to R11
+- [doc/design_review.rst](doc/design_review.rst): review findings R1 to R16
   and the runs that cover them
+- [doc/integration.rst](doc/integration.rst): integration notes for chip
+  integration (outline, pins, clocks, budgets, resets, scan, power, views);
+  the pin orders are generated into `doc/pins/`
 - [runs/](runs/): run table and run records
 
 ## Layout of the repository
@@ -116,6 +149,8 @@ other run beside it), against an aim of 20. Other targets:
     make signoff                         # both levels to GDS, both sign-off runs, own checks, sky130 and TPC comparison
     make check-own check-own-cases       # own checks on the final netlists and databases, and their bad inputs
     make sky130-synth tpc-compare        # sky130 reference and the IHP against sky130 TPC streams
+    make handoff                         # views of both levels under build/handoff/ with a manifest, read back once
+    make pin-orders                      # doc/pins/*.txt from the final databases (generated, committed)
 
 `make signoff` takes hours and runs outside CI. Its checks after the
 sign-off runs are the project's own: the scan shift through every chain of
