@@ -588,13 +588,14 @@ block's budget.
    ============== ========== ================= =====
    level          power      current at 1.20 V run
    ============== ========== ================= =====
-   one partition  24.22 mW   20.2 mA           013
+   one partition  23.76 mW   19.8 mA           017
    whole block    103.96 mW  86.6 mA           012
    ============== ========== ================= =====
 
-The currents are power over 1.20 V. Both powers are estimates, because the
+The whole block's figure is run 012's, because run 018's sign-off run
+ended before it wrote its figures. The currents are power over 1.20 V. Both powers are estimates, because the
 SRAMs count by their Liberty tables and the top counts each partition by
-the power of that partition's sign-off run (run 010 in run 012).
+the power of that partition's sign-off run.
 
 Views
 -----

@@ -183,9 +183,27 @@ Sign-off
 --------
 
 ``signoff run signoff/rake_top.toml -j 8 --record`` on the renamed final
-database had passed every check but ``drc`` when this record was written:
-lock, design, size, structure (7 of 7), placement, grid, crossings (8 of
-8), antenna, equiv, parasitics, electrical (19 of 19), slack (42 of 42),
-corners, macros, coverage, constrained, clocks (16 of 16), exceptions,
-sdc, routing (6 of 6), lvs (11 of 11), power, ir (2 of 2), gatesim (8 of
-8), rtl (6 of 6) and mutants (2 of 2).
+database passed every check that ended: lock, design, size, structure (7
+of 7), placement, grid, crossings (8 of 8), antenna, equiv, parasitics,
+electrical (19 of 19), slack (42 of 42), corners, macros, coverage,
+constrained, clocks (16 of 16), exceptions, sdc, routing (6 of 6), lvs
+(11 of 11), power, ir (2 of 2), gatesim (8 of 8), rtl (6 of 6) and mutants
+(2 of 2). ``drc`` had not ended 2 h 20 min after the start, with two of its
+decks still running, when the run was stopped. The run
+therefore gave no verdict and wrote no figures; the top's rows in
+``runs/signoff.csv`` are still run 012's. Run 012's ``drc`` passed on the
+top's GDS in 6,939 s.
+
+TPC comparison
+--------------
+
+``make tpc-compare`` on the final routed netlists (partition of run 017,
+top of run 018) against the sky130 netlists::
+
+    tpc_compare: 256 TPC words identical, edges 48963 to 1084400
+    tpc_compare: PASS
+
+The IHP side took about 80 minutes under the load of both sign-off runs.
+Its bad case (``make tpc-compare-bad``, one gate of the sky130 netlist
+altered) had built and not ended when it was stopped, so it is not
+claimed for this state.

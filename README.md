@@ -23,11 +23,11 @@ doc/design_review.rst). On that RTL the partition (run 017, commit
 one machine, and each had a whole sign-off run with `--record`:
 
 - `rake_part`: **SIGNOFF FAIL**, 28 checks passed and one failed: `rtl`, which finds 836 registers of the channel estimator's ring whose next states do not match the RTL (equivalence of the synthesised and final netlists, the bench, gatesim and mutants pass). Slack 42 of 42, electrical, clocks, DRC, LVS, antennas and IR pass.
-- `rake_top`: the whole run had passed every check but `drc` when this table was written (slack 42 of 42, electrical, clocks, routing, LVS, antennas, IR, gatesim 8 of 8, rtl, mutants, structure); its verdict is in run record 018.
+- `rake_top`: **no verdict**. The whole run passed every check that ended (slack 42 of 42, electrical, clocks, structure, routing, LVS, antennas, IR, gatesim 8 of 8, rtl, mutants and 15 more); `drc` had not ended after 2 h 20 min when the run was stopped, so it gave no verdict and wrote no record.
 
 The project's own checks on the final netlists pass for scan shift through
 all six chains, the four-state run, utilisation and channels, the sky130
-cell table and the TPC comparison (its result is in run record 018). Flat timing across both
+cell table and the TPC comparison (256 TPC words identical, final routed netlists against sky130). Flat timing across both
 levels misses by -0.186 ns of setup and -0.034 ns of hold, and the clock
 skew over the four partitions is 0.781 ns against 0.7. These runs were
 made stage by stage, with two shortcuts that a clean `make signoff` does
@@ -47,7 +47,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | partition setup and hold | 10.016 ns, slack at least 0 | slack 42 of 42 modes and corners; the flow's final report with sign-off's corner wires: setup +0.559 ns at slow, hold +0.042 ns at fast | 017 | met |
 | partition electrical and clock pins | Liberty and SDC limits; clock edges 150 ps at typical; port registers within 500 ps of their mean | electrical 19 of 19, clocks 10 of 10 | 017 | met |
 | partition DRC, LVS, antennas, IR | clean; 2.0% static drop | lvs 11 of 11, routing, antenna, ir 2 of 2 pass; drc 3 of 3 | 017 | met |
-| top whole sign-off | SIGNOFF PASS | every check but `drc` passed; verdict in run record 018 | 018, `8960ee9` | open |
+| top whole sign-off | SIGNOFF PASS | no verdict: 26 checks passed, `drc` had not ended when the run was stopped; no record written | 018, `8960ee9` | open |
 | top setup and hold | 10.016 ns (`clk`), slack at least 0 | slack 42 of 42; the flow's final report: setup +0.042 ns at slow, hold +0.013 ns at fast | 018 | met |
 | top routing, LVS, antennas, electrical | clean, no short | routing 6 of 6, lvs 11 of 11, antenna, electrical 19 of 19; no net on TopMetal1 over a partition; 0 router violations | 018 | met |
 | top gate-level bench | passes from three random starts and all ones | gatesim 8 of 8 on the final netlist | 018 | met |
@@ -65,7 +65,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | coverage | lines and branches 90% | coverage 3 of 3 at both levels | 017, 018 | met |
 | mutants | 85% of 30, 70% of 20 | mutants 2 of 2 at both levels (whole runs) | 017, 018 | met |
 | sky130 reference | same RTL, macros and clock-gate cell | checks pass: 120 clock gates on sdlclkp (each with its enable logic), 68 sky130 SRAM macros against 20 IHP, 32,407 flops on IHP; 135,768 sky130 cells against 161,029 IHP cells without counted-out buffers (synthesised IHP netlists; the final ones are flat) | 018, `ea24a20` | met |
-| IHP against sky130 TPC stream | identical over one slot | on the final routed netlists; result in run record 018 | 018 | open |
+| IHP against sky130 TPC stream | identical over one slot | 256 TPC words identical over the workload, final routed IHP netlists (runs 017 and 018) against the sky130 netlists; the altered bad case had not ended | 018 | met |
 
 
 ### Closed in this state
@@ -82,6 +82,8 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 
 ### Open
 
+- The top's whole sign-off run of this state: every check that ended
+  passed, and `drc` had not ended when the run was stopped (run 018).
 - The partition's `rtl` check (its ring registers do not match the RTL;
   cause not found).
 - Flat timing across both levels: setup -0.186 ns and hold -0.034 ns.
@@ -141,7 +143,8 @@ levels, the partition's flow through placement with its scan chains
 stitched, the floorplan and scan check (with its four bad cases, which must
 fail), and `signoff run --early` at both levels. It took 23 minutes (1,393 s) on a
 clean checkout of commit `1bf67aa` with an empty HOME (15 cores, with no
-other run beside it), against an aim of 20. Other targets:
+other run beside it), and 25 minutes (1,529 s) on commit `6c98243` beside
+both levels' sign-off runs, against an aim of 20. Other targets:
 
     make part-final                      # partition to GDS (build/flow/rake_part/6_final.gds)
     make top-views                       # the partition's abstract, timing views and clock insertion for the top
