@@ -65,31 +65,23 @@ foreach inst [$block getInsts] {
 }
 set clock_nets [remove_late_delays $registers $patch_clock_late]
 lappend clock_nets {*}[delay_early_leaves $registers $patch_clock_early $eco_clock_delay_buffer]
-
-# SLOW CLOCK EDGES
+# LATE AND SLOW CLOCK SINKS
 # The ECO buffers slow register clock pins before its full reroute, and the routed wires slow others
 # again: in run 017 u_dsp/u_samp/write_count[7], 272 um from the ECO's copied driver, had 264 ps at
-# slow and 214.71 ps at typical against sign-off's 150 ps. Each register clock pin whose edge is over
-# eco_clock_sink_slew on the extracted wires gets a buffer beside it, as in the ECO.
-set sink_buffers 0
-set sink_pins {}
+# slow and 214.71 ps at typical against sign-off's 150 ps. A buffer beside such a register on the
+# same leaf made it late, so each register clock pin whose edge is over eco_clock_sink_slew on the
+# extracted wires, and each register over patch_clock_late after the median, gets a buffer beside it
+# fed from earlier up its tree.
+set slow_sinks {}
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] < $eco_clock_sink_slew} {
-    continue
+  set name [get_full_name $pin]
+  if {[get_property $pin slew_max] >= $eco_clock_sink_slew && [string match */CLK $name]} {
+    lappend slow_sinks [string range $name 0 end-4]
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  set feed [$iterm getNet]
-  lassign [$iterm getAvgXY] found x y
-  set name "patch_clock_sink_$sink_buffers"
-  insert_buffer -buffer_cell $eco_clock_sink_buffer -load_pins $pin \
-    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
-    -buffer_name $name -net_name ${name}_net
-  [$iterm getNet] setSigType CLOCK
-  lappend clock_nets $feed [$iterm getNet]
-  lappend sink_pins $pin
-  incr sink_buffers
 }
-puts "patch: $sink_buffers register clock pins buffered for their $eco_clock_sink_slew ns edge"
+lassign [pull_sinks $registers $slow_sinks $patch_clock_late $eco_clock_sink_buffer $patch_pull_delay $clock_fanout $patch_pull_span] pulled_nets sink_pins
+lappend clock_nets {*}$pulled_nets
+puts "patch: [llength $sink_pins] register clock pins fed from earlier nets, [llength $slow_sinks] with an edge over $eco_clock_sink_slew ns"
 # The sink buffers' nets have no extracted wires in this session, and after routing the buffer
 # delayed its register's clock by up to 0.074 ns more than the hold repair below had seen (run 017:
 # act_user[0] of finger 2 at -0.024 ns). Their registers are repaired with patch_sink_hold more

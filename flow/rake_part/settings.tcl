@@ -110,6 +110,11 @@ set eco_port_late 0.35
 set eco_port_buffer_delay 0.15
 set patch_clock_late 0.25
 set patch_clock_early 0.2
+# The delay counted for a register's own clock buffer, wire to it included, when a late register
+# is fed from earlier up its tree (flow/rake_part/clock_balance.tcl, LATE SINKS).
+set patch_pull_delay 0.3
+# The widest group of registers that one such buffer serves, in um.
+set patch_pull_span 40.0
 # Hold uncertainty at the registers behind the patch's clock sink buffers: the SDC's 0.05 ns and 0.1 ns
 # for the buffer's own wires.
 set patch_sink_hold 0.15
