@@ -22,6 +22,9 @@ set cts_root_buffer sg13g2_buf_16
 # Leaf nets wider than this are split. The tree builder's own clusters exceed its diameter a
 # little, and 60 um split most of them.
 set clock_leaf_span 200.0
+# Each band's loads split into segments of at most this length along the band, each with its own
+# roots at its centre, fed by trunk buffers from the band's middle (flow/rake_top/cts.tcl, ARMS).
+set clock_band_segment 900.0
 
 # BALANCE
 # A new pad chain counts clock_pad_delay for each buffer at the slow corner, and later passes

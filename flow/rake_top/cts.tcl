@@ -250,47 +250,109 @@ dict for {side pins} $pairs {
 }
 
 # ARMS
-# A tap at the cross feeds an arm to the middle of each band. There one buffer drives the band's
-# clock gates and another its ungated flops, so that each group can be delayed on its own.
+# A tap at the cross feeds an arm to the middle of each band. There the band's loads split into
+# segments along the band, no longer than clock_band_segment each. A chain of trunk buffers feeds
+# each segment's centre, where one buffer drives the segment's clock gates and another its ungated
+# flops, so that each group can be delayed on its own. With one buffer for the whole band, the tree
+# builder left nets of up to 3 mm in the bands, with its buffers at the far end from their loads
+# (runs/018: clknet_3_7_2_clknet_flops_north, 0.79 pF and 0.76 ns of wire at slow).
+proc segments {iterms axis length} {
+  set items {}
+  foreach iterm $iterms {
+    lappend items [list $iterm {*}[centre [$iterm getInst]]]
+  }
+  set index [expr {$axis eq "x" ? 1 : 2}]
+  set items [lsort -real -index $index $items]
+  set low [lindex $items 0 $index]
+  set high [lindex $items end $index]
+  set count [expr {max(1, int(ceil(($high - $low) / $length)))}]
+  set pieces [lrepeat $count {}]
+  foreach item $items {
+    set piece [expr {min($count - 1, int(($count * ([lindex $item $index] - $low)) / max($high - $low, 1e-6)))}]
+    lset pieces $piece [concat [lindex $pieces $piece] [list $item]]
+  }
+  return [lmap piece $pieces {if {[llength $piece]} {set piece} else continue}]
+}
+
+proc mean_point {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
 set tap [add_buffer tap $clock_trunk_buffer {*}$cross $trunk]
 set tree_nets {}
 set arm_ends {}
 set groups {}
 dict for {band entry} $entries {
-  if {![dict exists $band_flops $band] && ![dict exists $band_gates $band]} {
+  set gates [expr {[dict exists $band_gates $band] ? [dict get $band_gates $band] : {}}]
+  set flops [expr {[dict exists $band_flops $band] ? [dict get $band_flops $band] : {}}]
+  if {![llength $gates] && ![llength $flops]} {
     continue
   }
   set points [steps [list $cross $entry] $clock_trunk_spacing]
   set arm [chain arm_$band $clock_trunk_buffer $points $tap]
   dict set arm_ends $band [[$block findInst clkbuf_arm_${band}_[expr {[llength $points] - 1}]] findITerm A]
 
-  if {[dict exists $band_gates $band]} {
-    set gate_net [add_buffer gates_$band $clock_trunk_buffer {*}$entry $arm]
-    lappend tree_nets $gate_net
-    foreach iterm [dict get $band_gates $band] {
-      $iterm connect $gate_net
-      set gate [$iterm getInst]
-      set gated [[$gate findITerm GCLK] getNet]
-      lappend tree_nets $gated
-      set registers {}
-      foreach load [$gated getITerms] {
-        if {[$load isInputSignal]} {
-          lappend registers "[[$load getInst] getName]/[[$load getMTerm] getName]"
-        }
+  set axis [expr {$band in {north south} ? "x" : "y"}]
+  set pieces [segments [concat $gates $flops] $axis $clock_band_segment]
+  puts "cts: $band band, [llength $gates] gates and [llength $flops] flops in [llength $pieces] segments"
+  set segment 0
+  foreach piece $pieces {
+    set name [expr {[llength $pieces] > 1 ? "${band}_$segment" : $band}]
+    set piece_gates {}
+    set piece_flops {}
+    foreach item $piece {
+      if {[lindex $item 0] in $gates} {
+        lappend piece_gates $item
+      } else {
+        lappend piece_flops $item
       }
-      dict set groups [$gate getName] [list $band $iterm $registers]
     }
-  }
+    # The feed runs along the band's middle to the segment's centre. Its last point is the roots'.
+    lassign [mean_point $piece] centre_x centre_y
+    set root [expr {$axis eq "x" ? [list $centre_x [lindex $entry 1]] : [list [lindex $entry 0] $centre_y]}]
+    set distance [expr {abs([lindex $root 0] - [lindex $entry 0]) + abs([lindex $root 1] - [lindex $entry 1])}]
+    set feed $arm
+    if {$distance > $clock_trunk_spacing / 4.0} {
+      set feed [chain feed_$name $clock_trunk_buffer [steps [list $entry $root] $clock_trunk_spacing] $arm]
+    }
 
-  if {[dict exists $band_flops $band]} {
-    set flop_net [add_buffer flops_$band $clock_trunk_buffer {*}$entry $arm]
-    lappend tree_nets $flop_net
-    set registers {}
-    foreach iterm [dict get $band_flops $band] {
-      $iterm connect $flop_net
-      lappend registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[llength $piece_gates]} {
+      set gate_net [add_buffer gates_$name $clock_trunk_buffer {*}[mean_point $piece_gates] $feed]
+      lappend tree_nets $gate_net
+      foreach item $piece_gates {
+        set iterm [lindex $item 0]
+        $iterm connect $gate_net
+        set gate [$iterm getInst]
+        set gated [[$gate findITerm GCLK] getNet]
+        lappend tree_nets $gated
+        set registers {}
+        foreach load [$gated getITerms] {
+          if {[$load isInputSignal]} {
+            lappend registers "[[$load getInst] getName]/[[$load getMTerm] getName]"
+          }
+        }
+        dict set groups [$gate getName] [list $band $iterm $registers]
+      }
     }
-    dict set groups flops_$band [list $band [[$block findInst clkbuf_flops_$band] findITerm A] $registers]
+
+    if {[llength $piece_flops]} {
+      set flop_net [add_buffer flops_$name $clock_trunk_buffer {*}[mean_point $piece_flops] $feed]
+      lappend tree_nets $flop_net
+      set registers {}
+      foreach item $piece_flops {
+        set iterm [lindex $item 0]
+        $iterm connect $flop_net
+        lappend registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      dict set groups flops_$name [list $band [[$block findInst clkbuf_flops_$name] findITerm A] $registers]
+    }
+    incr segment
   }
 }
 
