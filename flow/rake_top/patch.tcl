@@ -30,6 +30,58 @@ global_route -start_incremental -congestion_iterations $route_congestion_iterati
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 unset_dont_touch $clock_gates
 
+# PORT HOLD
+# Port budgets count from the register clock pin nearest the mean arrival (at_mean_arrival). Here
+# the partitions are macros, and that pin is one of the top's registers; with the partitions flat
+# it is one of theirs, and at the fast corner the top's registers, behind longer wires, arrive later
+# against it than against each other. Flat timing found samp_data[1:0] to u_samp/input_data 0.034
+# ns short of hold at fast, where this stage had left +0.013 ns (runs/018). The registers that
+# capture from the clk domain's data and scan inputs get patch_port_hold of hold uncertainty.
+# The registers are found through at most patch_port_depth cells from each port.
+set port_clock_names {}
+set front {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" &&
+      [$bterm getName] ni {clk pclk rst_n presetn scan_en test_mode}} {
+    lappend front [$bterm getNet]
+  }
+}
+for {set depth 0} {$depth < $patch_port_depth && [llength $front]} {incr depth} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL" && [$iterm getMTerm] ne [$clock getMTerm]} {
+        if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+          lappend port_clock_names [$clock getName]
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set front [lsort -unique $next]
+}
+set port_clock_pins {}
+foreach name [lsort -unique $port_clock_names] {
+  lappend port_clock_pins [get_pins $name]
+}
+if {[llength $port_clock_pins]} {
+  set_clock_uncertainty -hold $patch_port_hold $port_clock_pins
+}
+puts "patch: [llength $port_clock_pins] registers behind input ports get $patch_port_hold ns of hold uncertainty"
+
 # ELECTRICAL, SETUP AND HOLD
 repair_design
 repair_timing -setup -sequence "sizeup,swap,buffer" -repair_tns 100 -setup_margin $setup_margin

@@ -138,6 +138,10 @@ set route_threads 8
 
 # PATCH
 set patch_hold_margin 0.05
+# Hold uncertainty in ns at the registers that capture from input ports, against the SDC's 0.05
+# (flow/rake_top/patch.tcl, PORT HOLD).
+set patch_port_hold 0.15
+set patch_port_depth 6
 set patch_antenna_rounds 4
 set patch_delayed_clears {u_reset/u_core_sync u_reset/u_apb_sync u_reset/u_apb_core_sync}
 set patch_delay_cell sg13g2_dlygate4sd3_1
