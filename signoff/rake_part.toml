@@ -49,6 +49,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the flow after synthesis"
 
+# REGROUPED REGISTERS
+# The channel estimator, the despreader and the SIR estimator each keep their fingers' state in a
+# ring of eight entries, read only at fixed entries. Yosys infers each ring as a memory, and
+# opt_mem_widen folds it into two words of four entries each (Yosys 0.69 on each module alone,
+# synth -run coarse: "Widening base width of memory ring in module rake_chest by factor 4", and
+# the same for rake_despreader and rake_sir; the flow's 1_synth.v names the two words ring[0] and
+# ring[1]). No name then pairs with the RTL's entries, and the rtl check found the rings' registers
+# unmatched or different (runs/017, runs/019). The rings' contents, and the registers that they
+# feed, rest on the random runs; equiv proves the final netlist against the synthesised one
+# register by register.
+[[retimed]]
+registers = ["u_dsp.u_chest.ring", "u_dsp.u_despreader.ring", "u_dsp.u_sir.ring"]
+reason = "synthesis folds each ring of eight entries into two memory words of four entries each"
+
 # RESET
 [[crossing]]
 scheme = "reset"
