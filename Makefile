@@ -27,12 +27,17 @@ signoff-part: part-final
 signoff-top: top-final
 	signoff run signoff/rake_top.toml -j $(JOBS)
 
-# The whole chain from a clean checkout: both levels to GDS, both sign-off runs, the project's own
-# checks on the final netlists and databases, and the sky130 reference with the TPC comparison.
-# Sign-off's verdict does not stop the checks that follow it.
-signoff: part-final top-final
-	-signoff run signoff/rake_part.toml -j $(JOBS) > build/signoff_part.log 2>&1; tail -3 build/signoff_part.log
-	-signoff run signoff/rake_top.toml -j $(JOBS) > build/signoff_top.log 2>&1; tail -3 build/signoff_top.log
+# The whole chain from a clean checkout: both levels to GDS, both sign-off runs with their records,
+# the project's own checks on the final netlists and databases, and the sky130 reference with the
+# TPC comparison. The partition's sign-off runs while the top is built; the top's waits for it,
+# since its lvs and levels checks read the partition's run under build/signoff/rake_part. A
+# sign-off verdict does not stop the checks that follow it.
+SIGNOFF_JOBS ?= 6
+signoff: part-final
+	signoff run signoff/rake_part.toml -j $(SIGNOFF_JOBS) --record > build/signoff_part.log 2>&1 & \
+	  part=$$!; $(MAKE) --no-print-directory top-final; built=$$?; wait $$part; \
+	  tail -3 build/signoff_part.log; test $$built -eq 0
+	-signoff run signoff/rake_top.toml -j $(SIGNOFF_JOBS) --record > build/signoff_top.log 2>&1; tail -3 build/signoff_top.log
 	$(MAKE) --no-print-directory check-own check-own-cases sky130-synth tpc-compare tpc-compare-bad \
 	  TPC_IHP_PART=build/flow/rake_part/6_final.v TPC_IHP_TOP=build/flow/rake_top/6_final.v
 
