@@ -74,9 +74,9 @@ lappend clock_nets {*}[delay_early_leaves $registers $patch_clock_early $eco_clo
 # fed from earlier up its tree.
 set slow_sinks {}
 foreach pin [all_registers -clock_pins] {
-  set name [get_full_name $pin]
-  if {[get_property $pin slew_max] >= $eco_clock_sink_slew && [string match */CLK $name]} {
-    lappend slow_sinks [string range $name 0 end-4]
+  if {[get_property $pin slew_max] >= $eco_clock_sink_slew} {
+    # The database's name, as the registers' list has it, brackets escaped.
+    lappend slow_sinks [[[sta::sta_to_db_pin $pin] getInst] getName]
   }
 }
 lassign [pull_sinks $registers $slow_sinks $patch_clock_late $eco_clock_sink_buffer $patch_pull_delay $clock_fanout $patch_pull_span] pulled_nets sink_pins
