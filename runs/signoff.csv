@@ -1,18 +1,18 @@
 name,figure,value
 rake_part,bench_sample_interval_cycles,13
 rake_part,bench_tpc_latency_cycles,12
-rake_part,cell_area_um2,803696
+rake_part,cell_area_um2,803685
 rake_part,core_area_um2,2.51565e+06
 rake_part,die_area_um2,2.5447e+06
 rake_part,excepted_endpoints,0
 rake_part,exceptions,2
-rake_part,hold_slack_ns,0.041623
+rake_part,hold_slack_ns,0.0407
 rake_part,period_ns,10.016
-rake_part,power_mw,23.761
-rake_part,setup_slack_ns,0.559284
+rake_part,power_mw,23.7985
+rake_part,setup_slack_ns,0.65346
 rake_part,synth_cells,35518
 rake_part,timed_endpoints,29764
-rake_part,wire_length_um,2.23866e+06
+rake_part,wire_length_um,2.23903e+06
 rake_top,bench_sample_interval_cycles,13
 rake_top,bench_tpc_latency_cycles,11
 rake_top,cell_area_um2,783719
