@@ -207,3 +207,22 @@ The IHP side took about 80 minutes under the load of both sign-off runs.
 Its bad case (``make tpc-compare-bad``, one gate of the sky130 netlist
 altered) had built and not ended when it was stopped, so it is not
 claimed for this state.
+
+Second sign-off run
+-------------------
+
+A second whole run (``-j 8 --record``) started at the beginning of the
+next session, at the same time as the partition's run of record 019. The
+partition's run first empties ``build/signoff/rake_part``, where the top
+reads the partition's verdict, and the top's ``lvs`` stopped on it::
+
+    ERROR lvs          10 of 11 items passed, 2350 s
+        error inside/rake_part: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The other checks that ended passed as before (rtl 6 of 6 and mutants 2 of
+2 among them). Its ``drc`` ran one deck (``extra3``, the latch-up rule
+``LU.d1``, flat, one thread) for over four hours without ending; the
+``wells`` deck took 3,851 s and found nothing. The run was stopped with no
+verdict and no record. The top's sign-off now has to follow the
+partition's (``make signoff``, commit ``694bde1``), and a top run needs
+more than four hours for ``drc`` alone.

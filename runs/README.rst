@@ -35,9 +35,16 @@ record says otherwise. Clocks are ideal until the clock tree is built.
    016   rake_top     6281c99   global routing     -0.280   n/a      +0.052  411       n/a   die 12.98 mm2
    017   rake_part    3eb645e   GDS, sign-off      +0.559   0.000    +0.042  0         0     0.614 utilisation
    018   rake_top     8960ee9   GDS, sign-off      +0.042   0.000    +0.013  0         0     die 12.98 mm2
+   019   rake_part    9ab6b79   sign-off of 017    +0.559   0.000    +0.042  0         0     0.614 utilisation
+   020   rake_part    c0c7270   GDS, sign-off      +0.653   0.000    +0.041  0         0     0.614 utilisation
+                                (PASS)
+   021   rake_top     7d98e2c   GDS, own checks    +0.003   0.000    +0.059  3         0     die 12.98 mm2
    ===== ============ ========= ================== ======== ======== ======= ========= ===== ==================
 
-Run 015's figures are the flow's final report; its sign-off run was
+Run 020's WNS and hold are sign-off's own figures (``setup_slack_ns``,
+``hold_slack_ns``); run 019 rewrote run 017's figures. Run 021's are the
+flow's final report, and its overflow is the global route's (it has had
+no sign-off run). Run 015's figures are the flow's final report; its sign-off run was
 stopped. Run 016's are the global route's. Runs 017 and 018: the flow's
 final reports (``6_final.rpt``), with sign-off's ``slack`` passing 42 of
 42 at both levels; run 017's row is its last build (C), and the DRC
@@ -68,3 +75,6 @@ violations; sign-off's drc passed on the top's GDS of both runs (record
 * :doc:`016_top_fifth_pass`
 * :doc:`017_partition_fifth_pass`
 * :doc:`018_top_sixth_pass`
+* :doc:`019_partition_rtl_rings`
+* :doc:`020_partition_sixth_pass`
+* :doc:`021_top_seventh_pass`
