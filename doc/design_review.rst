@@ -7,7 +7,8 @@ from a reading of the first three changes made after the RTL freeze
 (:doc:`spec`, section 'Changes after the freeze'). R12 onward come from a
 reading of three flow changes made after run 014 (section 'Flow changes
 after run 014' below), and R16 from a reading of the fix of R13 (section
-'Partition crossings' below). Each finding below was shown with a concrete failing
+'Partition crossings' below). R17 to R19 come from the misses of runs 017
+to 019 (section 'Clock spread and register names' below). Each finding below was shown with a concrete failing
 case. The fixes of R1 to R11 are part of :doc:`spec` and :doc:`floorplan`,
 and each of those findings has a run that covers it. From R12 on, a fix
 that has not been made is our request, and the last column says 'open'
@@ -234,6 +235,43 @@ until a run covers it. Bench runs are named by their ``+test=`` argument.
      - global routing of run 018 (no overflow on any layer, the guide
        check names no net), sign-off's ``slack``, ``routing`` and ``lvs``
        checks of ``rake_top`` (run 018: all pass)
+   * - R17
+     - The top's tree builder served each band from one root at the band's
+       middle. In run 018 it left nets of up to 3 mm with its buffers at
+       the far end from their loads: ``clknet_3_7_2_clknet_flops_north``
+       ran from x = 591 um to leaves at 2,400 to 3,528 um (0.79 pF, 0.76
+       ns of wire at slow), and flat timing missed setup by 0.186 ns inside
+       the TFCI unit, whose launching register sat on that net.
+     - high
+     - Each band's loads split into segments of at most 900 um along the
+       band, each with its own roots at its centre, fed by trunk buffers
+       from the band's middle (section 'Clock spread and register names').
+     - flat timing of run 021: skew 0.571 ns over the four partitions at
+       slow, every port flop group within 0.3 ns, hold met at both
+       corners; the top's sign-off run of this tree is still to come
+   * - R18
+     - The partition's ECO copies a clock leaf driver to the centre of its
+       far loads, and the patch put a buffer beside a register with a slow
+       edge on the same leaf. Both made registers late: run 017's latest
+       register arrived 0.62 ns after the median, and the partition's own
+       spread (0.76 ns) exceeded the 0.7 ns allowed for all four
+       partitions.
+     - high
+     - The patch feeds each late or slow register, in groups of at most 8
+       within 40 um, from a buffer beside them on an earlier net of the
+       same tree that has room for a load.
+     - run 020: the partition's spread 0.582 ns at slow, sign-off's
+       ``clocks`` 10 of 10 and SIGNOFF PASS; run 021's flat skew 0.571 ns
+   * - R19
+     - Sign-off's ``rtl`` check pairs registers by name. Yosys folds the
+       eight entries of each of the three finger rings into two memory
+       words of four, so the netlist's ``ring[0]`` and ``ring[1]`` hold
+       other bits than the RTL's, and the check failed on 836 registers
+       (run 017) and then on 380 more (run 019).
+     - medium
+     - The three rings are listed as moved registers (``[[retimed]]``),
+       compared by the check's random runs.
+     - run 020: ``rtl`` 7 of 7 in the partition's SIGNOFF PASS
 
 The outline part of R6 is covered by the outlines derived in
 :doc:`floorplan` from the frozen RTL (runs 007 and 008). R4 needs flat
@@ -508,3 +546,40 @@ ports' names, and the netlist writer merged each pair; sign-off's
 ``structure`` check found the loops, and the final stage now renames such
 nets (commit ``8960ee9``, :doc:`../runs/018_top_sixth_pass`).
 
+
+Clock spread and register names
+-------------------------------
+
+R17 to R19 were found by reading run 017's and run 018's misses: the
+flat timing paths and clock arrivals of both levels, a histogram of the
+partition's register arrivals, and the names that the ``rtl`` check could
+not pair.
+
+R17. Flat timing's worst setup path (run 018, -0.186 ns at slow) started
+at ``u_tfci/input_index[1][3]``, whose clock arrived 0.76 ns late through
+one net of the north band's flop tree: the tree builder had placed
+``clkbuf_3_7_2_clknet_flops_north`` at x = 591 um and its five leaves at
+2,400 to 3,528 um. Thirteen more nets of the band trees spanned over 700 um,
+the longest 2,080 um (``gates_north``) and 2,001 um (``flops_east``); the
+latter put ``u_port3/sir_valid`` 0.42 ns behind its neighbours and missed
+hold at fast. The fix (``flow/rake_top/cts.tcl``, ARMS) splits each band's
+clock gates and flops into segments of at most ``clock_band_segment``
+(900 um) along the band. Each segment gets its own gate root and flop root
+at the centre of their loads, fed by trunk buffers along the band's middle,
+and each root is a group of the balance. On the top's placement the
+longest net that the tree builder then made was 585 um, and the top's
+registers came within -0.176 to +0.136 ns of the partitions' mean at slow
+(run 018: -0.180 to +0.310).
+
+R18. Run 017's partition spread its registers over 0.81 ns at slow. Six
+registers made the last 0.33 ns: behind the ECO's copy of a leaf driver,
+placed at the centre of loads up to 300 um apart, and behind sink buffers
+that the ECO and the patch put on the same slow leaf. The fix, in the
+patch, feeds each late register and each one with a slow edge from an
+earlier net of its own tree, through a buffer beside it (run 020).
+
+R19. See :doc:`../runs/019_partition_rtl_rings`. Listing the rings as
+moved registers leaves their contents to the check's 64 random runs; a
+fault that only the rings' bits show could pass there. Equivalence between
+the synthesised and the final netlist still pairs the rings' registers one
+by one, so only the step from RTL to synthesis rests on the random runs.

@@ -12,9 +12,13 @@ pair, ``VDD`` and ``VSS``. Ports and registers are specified in
 
 The block is not signed off. Each figure below names the run that
 produced it (records in ``runs/``). The current state is the partition of
-run 017 and the top of run 018, both routed to GDS with a whole sign-off
-run each; the README gives their verdicts. A figure that misses its limit
-or has not been measured on this state is marked open.
+run 020 (SIGNOFF PASS) and the top of run 021 (routed to GDS, own checks,
+no sign-off run yet); the README gives the verdicts. Figures from runs 017
+and 018 are of the state before it: pins, outline and scan chains did not
+change between them, the partition's timing views changed with run 020's patch,
+and the hand-off views under
+``build/handoff`` are still those of runs 017 and 018. A figure that
+misses its limit or has not been measured on this state is marked open.
 
 Outline
 -------
@@ -239,7 +243,7 @@ all inputs.
 
 Insertion is the latest late arrival at a partition register, and skew is
 the spread of the midway arrivals over all registers of the four
-partitions, both measured from the ``clk`` pin by our flat timing check
+partitions, both measured from the ``clk`` pin by the project's flat timing check
 (``make check-flat-timing``).
 
 .. list-table:: Clock figures
@@ -253,48 +257,48 @@ partitions, both measured from the ``clk`` pin by our flat timing check
      - state
    * - insertion over the partitions' registers, slow
      - 5.1 ns
-     - 4.667 ns
-     - 018
+     - 4.393 ns
+     - 021
      - met
    * - skew over the partitions' registers, slow
      - 0.7 ns
-     - 0.781 ns (25,360 registers, arrivals 3.626 to 4.407 ns)
-     - 018
-     - open
+     - 0.571 ns (25,360 registers, arrivals 3.575 to 4.147 ns)
+     - 021
+     - met
    * - insertion and skew, fast
      - 5.1 ns, 0.7 ns
-     - 2.160 ns and 0.409 ns
-     - 018
+     - 1.972 ns and 0.262 ns
+     - 021
      - met
    * - insertion and skew at the top's clock stage, slow (placement
        estimates)
      - 5.1 ns, 0.7 ns
-     - 4.266 ns and 0.598 ns
-     - 018
+     - 4.187 ns and 0.515 ns
+     - 021
      - estimate
    * - top registers against the partitions' mean arrival at the clock
        stage
      - none
-     - -0.180 to +0.310 ns at slow
-     - 018
+     - -0.176 to +0.136 ns at slow, -0.079 to +0.064 ns at fast
+     - 021
      - estimate
    * - register clock pins of one partition behind its ``clk`` pin, slow
        (views)
      - none
-     - 2.376 to 3.138 ns, mean 2.571 ns
-     - 017
+     - 2.376 to 2.919 ns, mean 2.572 ns
+     - 020
      - final partition
    * - top port flops of one interface against their mean, slow
      - 0.3 ns
-     - six groups over, up to 0.676 ns (``u_part3``'s SIR interface)
-     - 018
-     - open
+     - every group within 0.3 ns
+     - 021
+     - met
 
-The skew is over the limit because the partition's two latest registers,
-on a clock net that the partition's ECO copied, got a buffer each in its
-patch for their slow clock edge, which took them from 2.97 to 3.14 ns
-behind the pin (run 017). The figure must be measured again after that is
-mended, before it can be quoted to the chip.
+These are the figures of the current routed state (the partition of run
+020 and the top of run 021). The top of run 021 has not yet had a whole
+sign-off run, and flat setup at slow misses by -0.191 ns with the kit's
+Liberty revision 0.1.4 (record 021). The clock figures above were read
+with that revision.
 
 Port budgets
 ------------

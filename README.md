@@ -8,32 +8,32 @@ identical hardened partitions (`rake_part`, four users each) under a top
 (`rake_top`), with 20 SRAM macros, and it is kept synthesisable on sky130hd
 as the reference.
 
-<img src="runs/pictures/rake_top_final_018.png" alt="Routed top" width="320">
+<img src="runs/pictures/rake_top_final_021.png" alt="Routed top" width="320">
 
-The routed top of run 018: the four partitions (grey), the TFCI and TPC
+The routed top of run 021: the four partitions (grey), the TFCI and TPC
 units in the north band, the sample and symbol ports' units in the west and
 east bands, and the APB side and registers in the south band.
 
-The design is **not signed off**, and release 1.0 has not been cut. The RTL
-was frozen at commit `43f3d31` and changed after that for the failures of
-the top's sign-off run 012 (listed with their reasons in the
+The design is **not signed off as a whole**, and release 1.0 has not been
+cut. The RTL was frozen at commit `43f3d31` and changed after that for the
+failures of the top's sign-off run 012 (listed with their reasons in the
 specification's section on the freeze, reviewed as R9 to R11 in
-doc/design_review.rst). On that RTL the partition (run 017, commit
-`3eb645e`) and the top (run 018, commit `8960ee9`) were built to GDS on
-one machine, and each had a whole sign-off run with `--record`:
+doc/design_review.rst).
 
-- `rake_part`: **SIGNOFF FAIL**, 28 checks passed and one failed: `rtl`, which finds 836 registers of the channel estimator's ring whose next states do not match the RTL (equivalence of the synthesised and final netlists, the bench, gatesim and mutants pass). Slack 42 of 42, electrical, clocks, DRC, LVS, antennas and IR pass.
-- `rake_top`: **no verdict**. The whole run passed every check that ended (slack 42 of 42, electrical, clocks, structure, routing, LVS, antennas, IR, gatesim 8 of 8, rtl, mutants and 15 more); `drc` had not ended after 2 h 20 min when the run was stopped, so it gave no verdict and wrote no record.
+- `rake_part`: **SIGNOFF PASS** (run 020, commit `c0c7270`): 29 checks passed in a whole run with `--record`, slack 42 of 42 (setup +0.653 ns, hold +0.041 ns), electrical, clocks, DRC, LVS, antennas, IR, rtl, gatesim and mutants among them. It was built from run 017's ECO database with the patch of this commit, in a second checkout with its own build folder (record 020).
+- `rake_top`: **no verdict on the current top** (run 021, commit `7d98e2c`, with run 020's partition). It is routed with no router violation, and every own check passes except flat setup at slow (below); it has had no sign-off run. The last whole runs were on run 018's top: one stopped with `drc` unfinished, one stopped on `lvs` because the partition's run emptied its folder while it ran, and with one `drc` deck unfinished after four hours (record 018).
 
-The project's own checks on the final netlists pass for scan shift through
-all six chains, the four-state run, utilisation and channels, the sky130
-cell table and the TPC comparison (256 TPC words identical, final routed netlists against sky130). Flat timing across both
-levels misses by -0.186 ns of setup and -0.034 ns of hold, and the clock
-skew over the four partitions is 0.781 ns against 0.7. These runs were
-made stage by stage, with two shortcuts that a clean `make signoff` does
-not take (run records 017 and 018); one `make signoff` on a clean checkout
-has not been run on this state. Open items are in `signoff/pending` and
-below.
+The project's own checks on run 021's and run 020's final netlists pass
+for scan shift through all six chains, the four-state run, utilisation and
+channels, clock insertion (4.393 ns) and skew over the four partitions
+(0.571 ns against 0.7), the spread of every group of the top's port flops,
+and flat hold in both modes at both corners. Flat setup at slow misses by
+-0.191 ns: flat timing reads the kit's standard-cell Liberty (revision
+0.1.4), while the flow and sign-off read the flow platform's copy
+(revision 0.1.3), on which the same paths pass (+0.003 ns). These runs
+were made stage by stage, with the shortcuts that records 020 and 021 list;
+one `make signoff` on a clean checkout has not been run on this state. Open
+items are in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -43,53 +43,51 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| partition whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed, `rtl` failed (836 ring registers of the channel estimator do not match the RTL); whole run with `--record` | 017, `3eb645e` | open |
-| partition setup and hold | 10.016 ns, slack at least 0 | slack 42 of 42 modes and corners; the flow's final report with sign-off's corner wires: setup +0.559 ns at slow, hold +0.042 ns at fast | 017 | met |
-| partition electrical and clock pins | Liberty and SDC limits; clock edges 150 ps at typical; port registers within 500 ps of their mean | electrical 19 of 19, clocks 10 of 10 | 017 | met |
-| partition DRC, LVS, antennas, IR | clean; 2.0% static drop | lvs 11 of 11, routing, antenna, ir 2 of 2 pass; drc 3 of 3 | 017 | met |
-| top whole sign-off | SIGNOFF PASS | no verdict: 26 checks passed, `drc` had not ended when the run was stopped; no record written | 018, `8960ee9` | open |
-| top setup and hold | 10.016 ns (`clk`), slack at least 0 | slack 42 of 42; the flow's final report: setup +0.042 ns at slow, hold +0.013 ns at fast | 018 | met |
-| top routing, LVS, antennas, electrical | clean, no short | routing 6 of 6, lvs 11 of 11, antenna, electrical 19 of 19; no net on TopMetal1 over a partition; 0 router violations | 018 | met |
-| top gate-level bench | passes from three random starts and all ones | gatesim 8 of 8 on the final netlist | 018 | met |
-| top static IR drop | 1.0% | ir 2 of 2 | 018 | met |
-| clock insertion over the four partitions | 5.1 ns | 4.667 ns at slow, 2.160 ns at fast (flat timing) | 018 | met |
-| clock skew over the four partitions | 0.7 ns | 0.781 ns at slow, 0.409 ns at fast (flat timing); the partition's two latest registers got clock sink buffers in its patch | 018 | open |
-| top port flops of one interface | within 0.3 ns of their mean | six groups over, up to 0.676 ns (`u_part3` sir, tfs, rel, cfg, sym; `u_part1` sir) | 018 | open |
-| flat timing across the hierarchy | setup and hold at slow and fast, both modes | func setup -0.186 ns at slow (inside the top's TFCI unit), func and shift hold -0.034 ns at fast; shift setup passes | 018 | open |
-| scan shift | every chain | partition: 4 chains of 1,585; top: 6 chains (6,340 four times, 6,961 and 86), each pattern back after exactly its length | 017, 018 | met |
-| four-state run | no unknown control output after reset | all known over 8,000 cycles, final netlists | 018 | met |
-| utilisation and channels | partition 50 to 70%, channels at most 40 um | partition 0.614 routed; channels 40.00 and 39.90 um | 018 | met |
-| die and partition outlines | locked goals | die 3,763.36 x 3,449.46 um, partition 1,650 x 1,542.24 um (`goals` in both sign-off runs) | 017, 018 | met |
-| sample interval, TPC latency | 13 cycles, at most 13 | 13, 12 | bench, 018 | met |
-| bench runs | at most 12, under 40 s together | partition 4 runs in 85 s (sign-off's note) | 017 | open |
-| coverage | lines and branches 90% | coverage 3 of 3 at both levels | 017, 018 | met |
-| mutants | 85% of 30, 70% of 20 | mutants 2 of 2 at both levels (whole runs) | 017, 018 | met |
-| sky130 reference | same RTL, macros and clock-gate cell | checks pass: 120 clock gates on sdlclkp (each with its enable logic), 68 sky130 SRAM macros against 20 IHP, 32,407 flops on IHP; 135,768 sky130 cells against 161,029 IHP cells without counted-out buffers (synthesised IHP netlists; the final ones are flat) | 018, `ea24a20` | met |
-| IHP against sky130 TPC stream | identical over one slot | 256 TPC words identical over the workload, final routed IHP netlists (runs 017 and 018) against the sky130 netlists; the altered bad case had not ended | 018 | met |
+| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, whole run with `--record` | 020, `c0c7270` | met |
+| partition setup and hold | 10.016 ns, slack at least 0 | slack 42 of 42; setup +0.653 ns, hold +0.041 ns (sign-off's figures) | 020 | met |
+| partition electrical and clock pins | Liberty and SDC limits; clock edges 150 ps at typical; port registers within 500 ps of their mean | electrical 19 of 19, clocks 10 of 10 | 020 | met |
+| partition DRC, LVS, antennas, IR | clean; 2.0% static drop | drc 3 of 3, lvs 11 of 11, routing, antenna, ir 2 of 2 | 020 | met |
+| partition rtl against RTL | every register | rtl 7 of 7, the three finger rings compared by random runs (record 019) | 020 | met |
+| top whole sign-off | SIGNOFF PASS | not run on run 021's top; run 018's runs ended without a verdict | 021, `7d98e2c` | open |
+| top setup and hold | 10.016 ns (`clk`), slack at least 0 | the flow's final report: setup +0.003 ns at slow, hold +0.059 ns at fast (sign-off not run) | 021 | open |
+| top routing | clean, no short | 0 router violations after five iterations; no net on TopMetal1 over a partition (guide check); sign-off not run | 021 | open |
+| top gate-level bench, IR, LVS | as sign-off judges | passed on run 018's top; not run on run 021's | 018 | open |
+| clock insertion over the four partitions | 5.1 ns | 4.393 ns at slow, 1.972 ns at fast (flat timing) | 021 | met |
+| clock skew over the four partitions | 0.7 ns | 0.571 ns at slow, 0.262 ns at fast (flat timing) | 021 | met |
+| top port flops of one interface | within 0.3 ns of their mean | every group within 0.3 ns (run 018: six over, up to 0.676 ns) | 021 | met |
+| flat timing across the hierarchy | setup and hold at slow and fast, both modes | func setup -0.191 ns at slow with the kit's Liberty (+0.003 ns with the platform's, which the flow and sign-off read); hold met in both modes at both corners; shift setup met | 021 | open |
+| scan shift | every chain | partition: 4 chains of 1,585; top: 6 chains (6,340 four times, 6,961 and 86), each pattern back after exactly its length | 020, 021 | met |
+| four-state run | no unknown control output after reset | all known over 8,000 cycles, final netlists | 021 | met |
+| utilisation and channels | partition 50 to 70%, channels at most 40 um | partition 0.614 routed; channels 40.00 and 39.90 um | 021 | met |
+| die and partition outlines | locked goals | die 3,763.36 x 3,449.46 um, partition 1,650 x 1,542.24 um (`goals` passes in run 020) | 020, 021 | met |
+| sample interval, TPC latency | 13 cycles, at most 13 | 13, 12 | 020 | met |
+| bench runs | at most 12, under 40 s together | partition 4 runs in 101 s (sign-off's note, under load) | 020 | open |
+| coverage | lines and branches 90% | coverage 3 of 3 | 020 | met |
+| mutants | 85% of 30, 70% of 20 | mutants 2 of 2 (partition); top 2 of 2 on run 018 | 020, 018 | met |
+| sky130 reference | same RTL, macros and clock-gate cell | checks pass: 120 clock gates on sdlclkp (each with its enable logic), 68 sky130 SRAM macros against 20 IHP, 32,407 flops on IHP; 135,768 sky130 cells against 161,029 IHP cells without counted-out buffers (synthesised IHP netlists) | 018, `ea24a20` | met |
+| IHP against sky130 TPC stream | identical over one slot | 256 TPC words identical on runs 017 and 018's routed netlists; not repeated on runs 020 and 021 | 018 | open |
 
 
 ### Closed in this state
 
-- The partition and the top route with no router violation, and the top has
-  no net over a partition on TopMetal1 (R13, R16); sign-off's routing, LVS
-  and antenna checks pass at both levels.
-- Gate-level runs from random starts pass at the top on the final netlist
-  (the clock gates open during reset).
-- Setup across the die, the port buffers, capacitance and slew, and the
-  antennas: sign-off's slack and electrical checks pass at both levels.
+- The partition signs off (run 020): its `rtl` check pairs every register
+  but the three finger rings, which synthesis folds into wider memory words
+  (R19), and its register clocks spread over 0.58 ns (R18).
+- The clock skew over the four partitions (0.571 ns), the insertion, and
+  the spread of the top's port flop groups, measured by flat timing on the
+  routed netlists (R17, R18).
+- Flat hold in both modes at both corners.
 - Scan shift through all six chains, the four-state run, utilisation and
   channels, the sky130 cell table.
 
 ### Open
 
-- The top's whole sign-off run of this state: every check that ended
-  passed, and `drc` had not ended when the run was stopped (run 018).
-- The partition's `rtl` check (its ring registers do not match the RTL;
-  cause not found).
-- Flat timing across both levels: setup -0.186 ns and hold -0.034 ns.
-- Clock skew over the four partitions, 0.781 ns against 0.7, and the top's
-  port flop groups over 0.3 ns.
-- Bench time: 85 s for the partition's four runs against 40 s.
+- The top's whole sign-off run of run 021 (its `drc` alone took over four
+  hours on run 018's GDS without ending).
+- Flat setup at slow, -0.191 ns with the kit's Liberty revision 0.1.4: the
+  flow should time and repair against that revision.
+- The TPC comparison and the hand-off views on the current netlists.
+- Bench time: 101 s for the partition's four runs against 40 s.
 - Folding the routine repairs into their stages (the partition's ECO still
   routes everything again).
 - One `make signoff` on a clean checkout of this state, and release 1.0.
@@ -143,8 +141,10 @@ levels, the partition's flow through placement with its scan chains
 stitched, the floorplan and scan check (with its four bad cases, which must
 fail), and `signoff run --early` at both levels. It took 23 minutes (1,393 s) on a
 clean checkout of commit `1bf67aa` with an empty HOME (15 cores, with no
-other run beside it), and 25 minutes (1,529 s) on commit `6c98243` beside
-both levels' sign-off runs, against an aim of 20. Other targets:
+other run beside it), 25 minutes (1,529 s) on commit `6c98243` beside
+both levels' sign-off runs, and 27 minutes (1,630 s) on commit `c0c7270`
+beside the top's patch and sign-off runs, against an aim of 20. Other
+targets:
 
     make part-final                      # partition to GDS (build/flow/rake_part/6_final.gds)
     make top-views                       # the partition's abstract, timing views and clock insertion for the top
@@ -155,7 +155,10 @@ both levels' sign-off runs, against an aim of 20. Other targets:
     make handoff                         # views of both levels under build/handoff/ with a manifest, read back once
     make pin-orders                      # doc/pins/*.txt from the final databases (generated, committed)
 
-`make signoff` takes hours and runs outside CI. Its checks after the
+`make signoff` takes hours and runs outside CI. The partition's sign-off
+runs while the top is built, and the top's follows it, since the top's
+`lvs` and `levels` checks read the partition's run; both write their
+figures to `runs/signoff.csv`. Its checks after the
 sign-off runs are the project's own: the scan shift through every chain of
 both final netlists, the four-state run of the final netlists, flat timing
 across the hierarchy with clock insertion and skew over all four
