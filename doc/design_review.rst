@@ -248,7 +248,8 @@ until a run covers it. Bench runs are named by their ``+test=`` argument.
        from the band's middle (section 'Clock spread and register names').
      - flat timing of run 021: skew 0.571 ns over the four partitions at
        slow, every port flop group within 0.3 ns, hold met at both
-       corners; the top's sign-off run of this tree is still to come
+       corners; sign-off's ``clocks`` 16 of 16 and ``slack`` 42 of 42 in
+       run 021's partial run (its whole run, with ``drc``, is to come)
    * - R18
      - The partition's ECO copies a clock leaf driver to the centre of its
        far loads, and the patch put a buffer beside a register with a slow

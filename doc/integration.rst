@@ -13,7 +13,8 @@ pair, ``VDD`` and ``VSS``. Ports and registers are specified in
 The block is not signed off. Each figure below names the run that
 produced it (records in ``runs/``). The current state is the partition of
 run 020 (SIGNOFF PASS) and the top of run 021 (routed to GDS, own checks,
-no sign-off run yet); the README gives the verdicts. Figures from runs 017
+and a sign-off run of every check but ``drc``, ``bench``, ``coverage`` and
+``mutants``); the README gives the verdicts. Figures from runs 017
 and 018 are of the state before it: pins, outline and scan chains did not
 change between them, the partition's timing views changed with run 020's patch,
 and the hand-off views under
@@ -296,7 +297,7 @@ partitions, both measured from the ``clk`` pin by the project's flat timing chec
 
 These are the figures of the current routed state (the partition of run
 020 and the top of run 021). The top of run 021 has not yet had a whole
-sign-off run, and flat setup at slow misses by -0.191 ns with the kit's
+sign-off run (``drc`` not run), and flat setup at slow misses by -0.191 ns with the kit's
 Liberty revision 0.1.4 (record 021). The clock figures above were read
 with that revision.
 

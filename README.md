@@ -21,7 +21,7 @@ specification's section on the freeze, reviewed as R9 to R11 in
 doc/design_review.rst).
 
 - `rake_part`: **SIGNOFF PASS** (run 020, commit `c0c7270`): 29 checks passed in a whole run with `--record`, slack 42 of 42 (setup +0.653 ns, hold +0.041 ns), electrical, clocks, DRC, LVS, antennas, IR, rtl, gatesim and mutants among them. It was built from run 017's ECO database with the patch of this commit, in a second checkout with its own build folder (record 020).
-- `rake_top`: **no verdict on the current top** (run 021, commit `7d98e2c`, with run 020's partition). It is routed with no router violation, and every own check passes except flat setup at slow (below); it has had no sign-off run. The last whole runs were on run 018's top: one stopped with `drc` unfinished, one stopped on `lvs` because the partition's run emptied its folder while it ran, and with one `drc` deck unfinished after four hours (record 018).
+- `rake_top`: **no verdict on the current top** (run 021, commit `7d98e2c`, with run 020's partition). It is routed with no router violation; a sign-off run of every check but `drc`, `bench`, `coverage` and `mutants` passed 25 checks (slack 42 of 42, setup +0.003 ns, hold +0.059 ns; lvs, gatesim, ir, rtl, electrical, clocks, levels), and every own check passes except flat setup at slow (below). Its whole sign-off run, `drc` included, has not been made. The last whole runs were on run 018's top: one stopped with `drc` unfinished, one stopped on `lvs` because the partition's run emptied its folder while it ran, and with one `drc` deck unfinished after four hours (record 018).
 
 The project's own checks on run 021's and run 020's final netlists pass
 for scan shift through all six chains, the four-state run, utilisation and
@@ -48,10 +48,10 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | partition electrical and clock pins | Liberty and SDC limits; clock edges 150 ps at typical; port registers within 500 ps of their mean | electrical 19 of 19, clocks 10 of 10 | 020 | met |
 | partition DRC, LVS, antennas, IR | clean; 2.0% static drop | drc 3 of 3, lvs 11 of 11, routing, antenna, ir 2 of 2 | 020 | met |
 | partition rtl against RTL | every register | rtl 7 of 7, the three finger rings compared by random runs (record 019) | 020 | met |
-| top whole sign-off | SIGNOFF PASS | not run on run 021's top; run 018's runs ended without a verdict | 021, `7d98e2c` | open |
-| top setup and hold | 10.016 ns (`clk`), slack at least 0 | the flow's final report: setup +0.003 ns at slow, hold +0.059 ns at fast (sign-off not run) | 021 | open |
-| top routing | clean, no short | 0 router violations after five iterations; no net on TopMetal1 over a partition (guide check); sign-off not run | 021 | open |
-| top gate-level bench, IR, LVS | as sign-off judges | passed on run 018's top; not run on run 021's | 018 | open |
+| top whole sign-off | SIGNOFF PASS | not run on run 021's top; a run of every check but `drc`, `bench`, `coverage` and `mutants` passed 25 checks (its `goals` lacked the bench figures); run 018's whole runs ended without a verdict | 021, `7d98e2c` | open |
+| top setup and hold | 10.016 ns (`clk`), slack at least 0 | slack 42 of 42 in the partial run: setup +0.003 ns, hold +0.059 ns | 021 | met |
+| top routing, electrical, clocks | clean, no short; Liberty and SDC limits | routing 6 of 6, electrical 19 of 19, clocks 16 of 16 (partial run); 0 router violations | 021 | met |
+| top gate-level bench, IR, LVS, rtl | as sign-off judges | gatesim 8 of 8, ir 2 of 2, lvs 10 of 10, rtl 6 of 6, levels 1 of 1 (partial run); `drc` not run on this top | 021 | open (drc) |
 | clock insertion over the four partitions | 5.1 ns | 4.393 ns at slow, 1.972 ns at fast (flat timing) | 021 | met |
 | clock skew over the four partitions | 0.7 ns | 0.571 ns at slow, 0.262 ns at fast (flat timing) | 021 | met |
 | top port flops of one interface | within 0.3 ns of their mean | every group within 0.3 ns (run 018: six over, up to 0.676 ns) | 021 | met |
@@ -82,8 +82,9 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 
 ### Open
 
-- The top's whole sign-off run of run 021 (its `drc` alone took over four
-  hours on run 018's GDS without ending).
+- The top's whole sign-off run of run 021, `drc` included (on run 018's GDS
+  one `drc` deck ran over four hours without ending); its setup slack is
+  +0.003 ns.
 - Flat setup at slow, -0.191 ns with the kit's Liberty revision 0.1.4: the
   flow should time and repair against that revision.
 - The TPC comparison and the hand-off views on the current netlists.
