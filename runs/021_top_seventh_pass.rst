@@ -157,7 +157,11 @@ Not done
 --------
 
 * No whole sign-off run of this top (``drc``, ``bench``, ``coverage`` and
-  ``mutants`` not run on it); the hand-off views were not repeated on run 020's and run 021's netlists (the views and the
-  comparison in ``build/handoff`` and records 017 and 018 are of the
-  earlier state).
+  ``mutants`` not run on it).
+* The hand-off views were not written again from run 020's and run 021's
+  databases; those in ``build/handoff`` are of runs 017 and 018.
+* The TPC comparison on run 020's and run 021's netlists was started
+  (``make tpc-compare`` with both final netlists) and had not ended when
+  this record was written; the comparison of record 018 is of the earlier
+  netlists.
 * The flat setup miss above (open, cause found).
