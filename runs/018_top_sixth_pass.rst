@@ -211,8 +211,8 @@ claimed for this state.
 Second sign-off run
 -------------------
 
-A second whole run (``-j 8 --record``) started at the beginning of the
-next session, at the same time as the partition's run of record 019. The
+A second whole run (``-j 8 --record``) started later on the same
+database, at the same time as the partition's run of record 019. The
 partition's run first empties ``build/signoff/rake_part``, where the top
 reads the partition's verdict, and the top's ``lvs`` stopped on it::
 

@@ -118,6 +118,6 @@ The record rewrote the partition's rows of ``runs/signoff.csv``. The bench
 note says its runs took 101 s in all, against 40 s. Mutant survivors: 0,
 27, 30 (all) and 107, 110 (control), within the bars.
 
-An earlier start of this run, on build C and before ``../shared`` was
+An earlier start of this run, on build C and with no lock to compare
 beside the second checkout (``lock`` then read N/A), was stopped after
 ``clocks`` failed.

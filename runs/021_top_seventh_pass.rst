@@ -20,7 +20,7 @@ four threads a stage and eight for detailed routing, with make's ``-o`` on
 
 This run has had no whole sign-off run. The top's ``drc`` check took over
 four hours on run 018's GDS without ending (record 018), and a whole run
-of this top was left to the next session. A partial run of every check
+of this top was left for later. A partial run of every check
 but ``drc``, ``bench``, ``coverage`` and ``mutants`` passed (below).
 
 Clock tree
