@@ -2,6 +2,12 @@ include = "signoff/rake_top.limits.toml"
 design = "designs/rake_top.json"
 patience = 4
 
+# The die is over 10,000 cells: drc runs the kit's main rules, as a release run does. The extra
+# rules ran to the end on run 012's top (6,939 s); on run 018's top their latch-up deck LU.d1
+# (flat, one thread) had not ended after four hours. The partition's runs keep them.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/flow/rake_top/1_synth.v"
 odb = "build/flow/rake_top/6_final.odb"
