@@ -15,7 +15,27 @@ mkdir -p "$platform"
 for path in "$stock"/*; do
   ln -s "$path" "$platform/$(basename "$path")"
 done
-rm "$platform/config.mk" "$platform/make_tracks.tcl" "$platform/fastroute.tcl"
+rm "$platform/config.mk" "$platform/make_tracks.tcl" "$platform/fastroute.tcl" "$platform/lib"
+
+# STANDARD-CELL TIMING
+# The kit's standard-cell Liberty (revision 0.1.4) replaces the platform's copy (revision 0.1.3).
+# The two differ in input capacitance: the kit's gives each pin a range for rise and fall, whose
+# upper end made three top paths 0.19 ns slower at the slow corner than the flow had timed them
+# (runs/021, flat timing). Every other view in the folder stays the platform's.
+cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
+mkdir "$platform/lib"
+for path in "$stock"/lib/*; do
+  name="$(basename "$path")"
+  case "$name" in
+    sg13g2_stdcell_*.lib)
+      [ -f "$cells/$name" ] || { echo "ihp_setup: missing $cells/$name"; exit 1; }
+      grep -q 'revision : "\$Revision: 0.1.4 \$"' "$cells/$name" \
+        || { echo "ihp_setup: $cells/$name is not revision 0.1.4"; exit 1; }
+      ln -s "$cells/$name" "$platform/lib/$name" ;;
+    *)
+      ln -s "$path" "$platform/lib/$name" ;;
+  esac
+done
 
 # CONFIGURATION
 # sg13g2_slgcp_1 stays usable because the RTL instantiates it as the clock gate.
