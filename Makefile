@@ -1,7 +1,14 @@
 SHELL := /bin/bash
 JOBS ?= 4
 
-.PHONY: ci check-function check-function-part check-function-top check-early signoff-part signoff-top clean
+# SOURCE DATES
+# A kept build folder is built again only where the content of a source changed, not where a new
+# checkout gave it a new date (scripts/source_dates.py). Sub-makes of this Makefile skip it.
+ifeq ($(MAKELEVEL),0)
+$(if $(shell python3 scripts/source_dates.py && echo ok),,$(error source_dates: the sources' dates could not be kept))
+endif
+
+.PHONY: ci check-source-dates check-function check-function-part check-function-top check-early signoff-part signoff-top clean
 
 # FUNCTION
 check-function: check-function-part check-function-top
@@ -17,7 +24,10 @@ check-early: part-place top-synth
 	signoff run signoff/rake_part.toml -j $(JOBS) --early build/flow/rake_part/3_place.odb
 	signoff run signoff/rake_top.toml -j $(JOBS) --early build/flow/rake_top/1_synth.v
 
-ci: check-function-part check-function-top part-place check-floorplan check-early
+ci: check-function-part check-function-top part-place check-floorplan check-early check-source-dates
+
+check-source-dates:
+	tests/cases/source_dates/run.sh
 
 # SIGN-OFF
 # Each level is built to GDS first. The partition's views for the top come from its final database.
@@ -28,18 +38,32 @@ signoff-top: top-final
 	signoff run signoff/rake_top.toml -j $(JOBS)
 
 # The whole chain from a clean checkout: both levels to GDS, both sign-off runs with their records,
-# the project's own checks on the final netlists and databases, and the sky130 reference with the
-# TPC comparison. The partition's sign-off runs while the top is built; the top's waits for it,
-# since its lvs and levels checks read the partition's run under build/signoff/rake_part. A
-# sign-off verdict does not stop the checks that follow it.
+# the project's own checks on the final netlists and databases, the sky130 reference with the TPC
+# comparison, and the hand-off views. The partition's sign-off runs while the top is built; the
+# top's waits for it, since its lvs and levels checks read the partition's run under
+# build/signoff/rake_part. The checks and views run beside the top's sign-off. Each sign-off run's
+# log is a target that appears only once the run has ended, so an interrupted chain goes on from
+# where it stopped. A verdict does not stop what follows it; the chain fails at its end if either
+# level is not SIGNOFF PASS.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_SOURCES = $(shell git ls-files rtl tb model designs signoff flow/sdc)
+FINAL_CHECKS = check-own check-own-cases sky130-synth tpc-compare tpc-compare-bad handoff
+FINAL_NETLISTS = TPC_IHP_PART=build/flow/rake_part/6_final.v TPC_IHP_TOP=build/flow/rake_top/6_final.v
+
+build/signoff_part.log: $(PART_BUILD)/6_final.gds $(SIGNOFF_SOURCES)
+	signoff run signoff/rake_part.toml -j $(SIGNOFF_JOBS) --record > $@.partial 2>&1; \
+	  mv $@.partial $@; tail -3 $@
+
+build/signoff_top.log: $(TOP_BUILD)/6_final.gds build/signoff_part.log $(SIGNOFF_SOURCES)
+	signoff run signoff/rake_top.toml -j $(SIGNOFF_JOBS) --record > $@.partial 2>&1; \
+	  mv $@.partial $@; tail -3 $@
+
 signoff: part-final
-	signoff run signoff/rake_part.toml -j $(SIGNOFF_JOBS) --record > build/signoff_part.log 2>&1 & \
-	  part=$$!; $(MAKE) --no-print-directory top-final; built=$$?; wait $$part; \
-	  tail -3 build/signoff_part.log; test $$built -eq 0
-	-signoff run signoff/rake_top.toml -j $(SIGNOFF_JOBS) --record > build/signoff_top.log 2>&1; tail -3 build/signoff_top.log
-	$(MAKE) --no-print-directory check-own check-own-cases sky130-synth tpc-compare tpc-compare-bad \
-	  TPC_IHP_PART=build/flow/rake_part/6_final.v TPC_IHP_TOP=build/flow/rake_top/6_final.v
+	$(MAKE) --no-print-directory -j 2 build/signoff_part.log top-final
+	$(MAKE) --no-print-directory -j 4 -k build/signoff_top.log $(FINAL_CHECKS) $(FINAL_NETLISTS); checks=$$?; \
+	  for level in part top; do tail -1 build/signoff_$$level.log; done; \
+	  test $$checks -eq 0 || { echo "signoff: a check or view above failed"; exit 1; }; \
+	  for level in part top; do tail -1 build/signoff_$$level.log | grep -q '^SIGNOFF PASS' || exit 1; done
 
 clean:
 	rm -rf build/flow build/signoff build/checks build/sky130

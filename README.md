@@ -169,4 +169,10 @@ partitions, utilisation and channel widths, the sky130 cell table and the
 TPC stream comparison. Static IR drop is sign-off's own `ir` check, judged
 against the locked 2.0% (partition) and 1.0% (top).
 
-`build/` holds every result and is never committed.
+`build/` holds every result and is never committed. make judges a stage
+by the content of its sources, not their dates: every make run first gives
+each tracked file whose content is unchanged the date it had when the build
+folder last saw it (`scripts/source_dates.py`, which keeps the list in
+`build/source_dates.tsv`; `make check-source-dates` runs its cases). A kept
+build folder therefore survives a checkout laid anew, and an interrupted
+`make signoff` goes on from the last stage that ended.
