@@ -95,6 +95,7 @@ def main():
     handle, temporary = tempfile.mkstemp(dir=folder, prefix=".source_dates.")
     with os.fdopen(handle, "w", encoding="utf-8") as stream:
         stream.writelines(entries)
+    os.chmod(temporary, 0o644)
     os.replace(temporary, options.list)
     return 0
 
