@@ -10,16 +10,17 @@ pair, ``VDD`` and ``VSS``. Ports and registers are specified in
 :doc:`interface`, and the floorplan and clock tree are derived in
 :doc:`floorplan`.
 
-The block is not signed off. Each figure below names the run that
-produced it (records in ``runs/``). The current state is the partition of
-run 020 (SIGNOFF PASS) and the top of run 021 (routed to GDS, own checks,
-and a sign-off run of every check but ``drc``, ``bench``, ``coverage`` and
-``mutants``); the README gives the verdicts. Figures from runs 017
-and 018 are of the state before it: pins, outline and scan chains did not
-change between them, the partition's timing views changed with run 020's patch,
-and the hand-off views under
-``build/handoff`` are still those of runs 017 and 018. A figure that
-misses its limit or has not been measured on this state is marked open.
+Each figure below names the run that produced it (records in
+``runs/``). The current state is the partition of run 020 and the top of
+run 023, each with a SIGNOFF PASS from its own whole run, and every own
+check passing on them; the README gives the verdicts. It was built stage
+by stage, not by one ``make signoff`` on a clean checkout, and release 1.0
+has not been cut. Figures from runs 017 and 018 are of the state before
+it: pins, outline and scan chains did not change between them, the
+partition's timing views changed with run 020's patch, and the hand-off
+views under ``build/handoff`` are still those of runs 017 and 018. A figure
+that misses its limit or has not been measured on this state is marked
+open.
 
 Outline
 -------
@@ -258,18 +259,18 @@ partitions, both measured from the ``clk`` pin by the project's flat timing chec
      - state
    * - insertion over the partitions' registers, slow
      - 5.1 ns
-     - 4.393 ns
-     - 021
+     - 4.414 ns
+     - 023
      - met
    * - skew over the partitions' registers, slow
      - 0.7 ns
-     - 0.571 ns (25,360 registers, arrivals 3.575 to 4.147 ns)
-     - 021
+     - 0.571 ns (25,360 registers, arrivals 3.596 to 4.167 ns)
+     - 023
      - met
    * - insertion and skew, fast
      - 5.1 ns, 0.7 ns
-     - 1.972 ns and 0.262 ns
-     - 021
+     - 1.984 ns and 0.262 ns
+     - 023
      - met
    * - insertion and skew at the top's clock stage, slow (placement
        estimates)
@@ -291,15 +292,14 @@ partitions, both measured from the ``clk`` pin by the project's flat timing chec
      - final partition
    * - top port flops of one interface against their mean, slow
      - 0.3 ns
-     - every group within 0.3 ns
-     - 021
+     - 48 groups, the widest 0.209 ns
+     - 023
      - met
 
 These are the figures of the current routed state (the partition of run
-020 and the top of run 021). The top of run 021 has not yet had a whole
-sign-off run (``drc`` not run), and flat setup at slow misses by -0.191 ns with the kit's
-Liberty revision 0.1.4 (record 021). The clock figures above were read
-with that revision.
+020 and the top of run 023, whose clock tree is run 021's), read by flat
+timing with the kit's Liberty revision 0.1.4. The tree's estimates at the
+clock stage are run 021's.
 
 Port budgets
 ------------

@@ -41,9 +41,11 @@ record says otherwise. Clocks are ideal until the clock tree is built.
    021   rake_top     7d98e2c   GDS, own checks    +0.003   0.000    +0.059  3         0     die 12.98 mm2
    022   rake_top     6999bd5   sign-off of 021    +0.003   0.000    +0.059  3         0     die 12.98 mm2
                                 (PASS)
+   023   rake_top     f272dec   patch, GDS,        +0.048   0.000    +0.073  3         0     die 12.98 mm2
+                                sign-off (PASS)
    ===== ============ ========= ================== ======== ======== ======= ========= ===== ==================
 
-Runs 020 and 022: WNS and hold are sign-off's own figures (``setup_slack_ns``,
+Runs 020, 022 and 023: WNS and hold are sign-off's own figures (``setup_slack_ns``,
 ``hold_slack_ns``); run 019 rewrote run 017's figures. Run 021's are the
 flow's final report, and its overflow is the global route's (it has had
 no sign-off run). Run 015's figures are the flow's final report; its sign-off run was
@@ -81,3 +83,4 @@ violations; sign-off's drc passed on the top's GDS of both runs (record
 * :doc:`020_partition_sixth_pass`
 * :doc:`021_top_seventh_pass`
 * :doc:`022_top_signoff`
+* :doc:`023_top_kit_liberty`

@@ -8,33 +8,31 @@ identical hardened partitions (`rake_part`, four users each) under a top
 (`rake_top`), with 20 SRAM macros, and it is kept synthesisable on sky130hd
 as the reference.
 
-<img src="runs/pictures/rake_top_final_021.png" alt="Routed top" width="320">
+<img src="runs/pictures/rake_top_final_023.png" alt="Routed top" width="320">
 
-The routed top of run 021: the four partitions (grey), the TFCI and TPC
+The routed top of run 023: the four partitions (grey), the TFCI and TPC
 units in the north band, the sample and symbol ports' units in the west and
 east bands, and the APB side and registers in the south band.
 
 Both levels have a **SIGNOFF PASS**, each from its own whole run on
-databases built stage by stage; one `make signoff` on a clean checkout has
-not been run on this state, and release 1.0 has not been cut. The RTL was frozen at commit `43f3d31` and changed after that for the
-failures of the top's sign-off run 012 (listed with their reasons in the
-specification's section on the freeze, reviewed as R9 to R11 in
-doc/design_review.rst).
+databases built stage by stage, and every own check passes on them. One
+`make signoff` on a clean checkout has not ended on this state, and
+release 1.0 has not been cut. The RTL was frozen at commit `43f3d31` and
+changed after that for the failures of the top's sign-off run 012 (listed
+with their reasons in the specification's section on the freeze, reviewed
+as R9 to R11 in doc/design_review.rst).
 
-- `rake_part`: **SIGNOFF PASS** (run 020, commit `c0c7270`): 29 checks passed in a whole run with `--record`, slack 42 of 42 (setup +0.653 ns, hold +0.041 ns), electrical, clocks, DRC, LVS, antennas, IR, rtl, gatesim and mutants among them. It was built from run 017's ECO database with the patch of this commit, in a second checkout with its own build folder (record 020).
-- `rake_top`: **SIGNOFF PASS** (run 022, commit `6999bd5`, on run 021's top with run 020's partition): 30 checks passed in a whole run with `--record` in 2,759 s, slack 42 of 42 (setup +0.003 ns, hold +0.059 ns), drc, lvs, routing, electrical, clocks, ir, rtl, gatesim, mutants, levels and goals among them. Its `drc` ran the kit's main rules without the extra ones (`[decks] extra_rules = false`, as a release run does at over 10,000 cells): on run 018's GDS the extra latch-up deck had not ended in four hours (record 018). Every own check passes except flat setup at slow (below).
+- `rake_part`: **SIGNOFF PASS** (run 020, commit `c0c7270`): 29 checks passed in a whole run with `--record`, slack 42 of 42 (setup +0.653 ns, hold +0.041 ns), electrical, clocks, DRC, LVS, antennas, IR, rtl, gatesim and mutants among them. It was built from run 017's ECO database with the patch of this commit, in a second checkout with its own build folder (record 020), with the flow platform's standard-cell Liberty (revision 0.1.3).
+- `rake_top`: **SIGNOFF PASS** (run 023, commit `f272dec`, with run 020's partition): 30 checks passed in a whole run with `--record` in 2,272 s, slack 42 of 42 (setup +0.048 ns, hold +0.073 ns), drc, lvs, routing, electrical, clocks, ir, rtl, gatesim, mutants, levels and goals among them. Its patch stage ran again from run 021's routed database with the kit's standard-cell Liberty (revision 0.1.4, commit `cc7b431`). Its `drc` ran the kit's main rules without the extra ones (`[decks] extra_rules = false`, as a release run does at over 10,000 cells): on run 018's GDS the extra latch-up deck had not ended in four hours (record 018). Run 021's top had passed a whole sign-off run too (run 022).
 
-The project's own checks on run 021's and run 020's final netlists pass
-for scan shift through all six chains, the four-state run, utilisation and
-channels, clock insertion (4.393 ns) and skew over the four partitions
-(0.571 ns against 0.7), the spread of every group of the top's port flops,
-and flat hold in both modes at both corners. Flat setup at slow misses by
--0.191 ns: flat timing reads the kit's standard-cell Liberty (revision
-0.1.4), while the flow and sign-off read the flow platform's copy
-(revision 0.1.3), on which the same paths pass (+0.003 ns). These runs
-were made stage by stage, with the shortcuts that records 020 and 021 list;
-one `make signoff` on a clean checkout has not been run on this state. Open
-items are in `signoff/pending` and below.
+The project's own checks on run 023's and run 020's final netlists pass
+(record 023): scan shift through all six chains, the four-state run,
+utilisation and channels, clock insertion (4.414 ns) and skew over the four
+partitions (0.571 ns against 0.7), the spread of every group of the top's
+port flops, and flat timing in both modes at slow and fast (func setup
++0.040 ns at slow, hold +0.010 ns at fast). These runs were made stage by
+stage, with the shortcuts that records 020, 021 and 023 list. `signoff/pending`
+is empty; what is open is listed below.
 
 ## Targets and results
 
@@ -49,46 +47,49 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | partition electrical and clock pins | Liberty and SDC limits; clock edges 150 ps at typical; port registers within 500 ps of their mean | electrical 19 of 19, clocks 10 of 10 | 020 | met |
 | partition DRC, LVS, antennas, IR | clean; 2.0% static drop | drc 3 of 3, lvs 11 of 11, routing, antenna, ir 2 of 2 | 020 | met |
 | partition rtl against RTL | every register | rtl 7 of 7, the three finger rings compared by random runs (record 019) | 020 | met |
-| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, whole run with `--record`; `drc` without the kit's extra rules | 022, `6999bd5` | met |
-| top setup and hold | 10.016 ns (`clk`), slack at least 0 | slack 42 of 42: setup +0.003 ns, hold +0.059 ns (sign-off's figures) | 022 | met |
-| top routing, electrical, clocks | clean, no short; Liberty and SDC limits | routing 6 of 6, electrical 19 of 19, clocks 16 of 16; 0 router violations | 022 | met |
-| top gate-level bench, IR, LVS, DRC, rtl | as sign-off judges | gatesim 8 of 8, ir 2 of 2, lvs 10 of 10, drc 3 of 3 (main rules), rtl 6 of 6, levels 1 of 1 | 022 | met |
-| clock insertion over the four partitions | 5.1 ns | 4.393 ns at slow, 1.972 ns at fast (flat timing) | 021 | met |
-| clock skew over the four partitions | 0.7 ns | 0.571 ns at slow, 0.262 ns at fast (flat timing) | 021 | met |
-| top port flops of one interface | within 0.3 ns of their mean | every group within 0.3 ns (run 018: six over, up to 0.676 ns) | 021 | met |
-| flat timing across the hierarchy | setup and hold at slow and fast, both modes | func setup -0.191 ns at slow with the kit's Liberty (+0.003 ns with the platform's, which the flow and sign-off read); hold met in both modes at both corners; shift setup met | 021 | open |
-| scan shift | every chain | partition: 4 chains of 1,585; top: 6 chains (6,340 four times, 6,961 and 86), each pattern back after exactly its length | 020, 021 | met |
-| four-state run | no unknown control output after reset | all known over 8,000 cycles, final netlists | 021 | met |
-| utilisation and channels | partition 50 to 70%, channels at most 40 um | partition 0.614 routed; channels 40.00 and 39.90 um | 021 | met |
-| die and partition outlines | locked goals | die 3,763.36 x 3,449.46 um, partition 1,650 x 1,542.24 um (`goals` passes in run 020) | 020, 021 | met |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, whole run with `--record`, 2,272 s; `drc` without the kit's extra rules (run 022 on run 021's top: SIGNOFF PASS too) | 023, `f272dec` | met |
+| top setup and hold | 10.016 ns (`clk`), slack at least 0 | slack 42 of 42: setup +0.048 ns, hold +0.073 ns (sign-off's figures) | 023 | met |
+| top routing, electrical, clocks | clean, no short; Liberty and SDC limits | routing 6 of 6, electrical 19 of 19, clocks 16 of 16; 0 router violations | 023 | met |
+| top gate-level bench, IR, LVS, DRC, rtl | as sign-off judges | gatesim 8 of 8, ir 2 of 2, lvs 10 of 10, drc 3 of 3 (main rules), rtl 6 of 6, levels 1 of 1 | 023 | met |
+| clock insertion over the four partitions | 5.1 ns | 4.414 ns at slow, 1.984 ns at fast (flat timing) | 023 | met |
+| clock skew over the four partitions | 0.7 ns | 0.571 ns at slow, 0.262 ns at fast (flat timing) | 023 | met |
+| top port flops of one interface | within 0.3 ns of their mean | 48 groups, the widest 0.209 ns (run 018: six over, up to 0.676 ns) | 023 | met |
+| flat timing across the hierarchy | setup and hold at slow and fast, both modes | func: setup +0.040 ns at slow, hold +0.010 ns at fast; shift: setup +18.898 ns, hold +0.010 ns (kit's Liberty 0.1.4; run 021: -0.191 ns setup) | 023 | met |
+| scan shift | every chain | partition: 4 chains of 1,585; top: 6 chains (6,340 four times, 6,961 and 86), each pattern back after exactly its length | 023 | met |
+| four-state run | no unknown control output after reset | all known over 8,000 cycles, final netlists | 023 | met |
+| utilisation and channels | partition 50 to 70%, channels at most 40 um | partition 0.614 routed; channels 40.00 and 39.90 um | 023 | met |
+| die and partition outlines | locked goals | die 3,763.36 x 3,449.46 um, partition 1,650 x 1,542.24 um (`goals` passes at both levels) | 020, 023 | met |
 | sample interval, TPC latency | 13 cycles, at most 13 | 13, 12 | 020 | met |
-| bench runs | at most 12, under 40 s together | 4 runs; 101 s (partition run 020), 97 s (top run 022), sign-off's notes, under load | 020, 022 | open |
+| bench runs | at most 12, under 40 s together | 4 runs; 101 s (partition run 020), 97 s (top run 022), sign-off's notes, under load; a note, not a failed check | 020, 022 | open |
 | coverage | lines and branches 90% | coverage 3 of 3 | 020 | met |
-| mutants | 85% of 30, 70% of 20 | mutants 2 of 2 at both levels | 020, 022 | met |
+| mutants | 85% of 30, 70% of 20 | mutants 2 of 2 at both levels | 020, 023 | met |
 | sky130 reference | same RTL, macros and clock-gate cell | checks pass: 120 clock gates on sdlclkp (each with its enable logic), 68 sky130 SRAM macros against 20 IHP, 32,407 flops on IHP; 135,768 sky130 cells against 161,029 IHP cells without counted-out buffers (synthesised IHP netlists) | 018, `ea24a20` | met |
 | IHP against sky130 TPC stream | identical over one slot | 256 TPC words identical on runs 017 and 018's routed netlists; not repeated on runs 020 and 021 | 018 | open |
 
 
 ### Closed in this state
 
-- The top signs off (run 022, on run 021's top): a whole run of 30
-  checks, `drc` on the kit's main rules.
+- The top signs off (run 023, and run 022 on run 021's top): a whole run
+  of 30 checks, `drc` on the kit's main rules.
+- Flat timing in both modes at slow and fast, with the flow now timing and
+  repairing against the kit's Liberty revision 0.1.4 (run 023).
 - The partition signs off (run 020): its `rtl` check pairs every register
   but the three finger rings, which synthesis folds into wider memory words
   (R19), and its register clocks spread over 0.58 ns (R18).
 - The clock skew over the four partitions (0.571 ns), the insertion, and
   the spread of the top's port flop groups, measured by flat timing on the
   routed netlists (R17, R18).
-- Flat hold in both modes at both corners.
 - Scan shift through all six chains, the four-state run, utilisation and
   channels, the sky130 cell table.
 
 ### Open
 
-- Flat setup at slow, -0.191 ns with the kit's Liberty revision 0.1.4 on
-  run 021: the flow platform now takes the kit's revision (commit
-  `cc7b431`), and the top's patch is being run again with it (run 023).
 - The top's `drc` has run without the kit's extra rules since run 022.
+- The partition of run 020 was built with the platform's Liberty revision
+  0.1.3, and the top's stages before its patch too (run 021); revision
+  0.1.4 reaches them only in a build from scratch.
+- Flat hold at fast has +0.010 ns, inside the partitions (SRAM data
+  inputs), where the partition's own sign-off gives +0.041 ns.
 - The TPC comparison and the hand-off views on the current netlists.
 - Bench time: 101 s and 97 s for the four runs against 40 s.
 - Folding the routine repairs into their stages (the partition's ECO still
