@@ -8,7 +8,8 @@ from a reading of the first three changes made after the RTL freeze
 reading of three flow changes made after run 014 (section 'Flow changes
 after run 014' below), and R16 from a reading of the fix of R13 (section
 'Partition crossings' below). R17 to R19 come from the misses of runs 017
-to 019 (section 'Clock spread and register names' below). Each finding below was shown with a concrete failing
+to 019 (section 'Clock spread and register names' below), and R20 from
+run 021's flat timing (section 'Liberty revision' below). Each finding below was shown with a concrete failing
 case. The fixes of R1 to R11 are part of :doc:`spec` and :doc:`floorplan`,
 and each of those findings has a run that covers it. From R12 on, a fix
 that has not been made is our request, and the last column says 'open'
@@ -273,6 +274,20 @@ until a run covers it. Bench runs are named by their ``+test=`` argument.
      - The three rings are listed as moved registers (``[[retimed]]``),
        compared by the check's random runs.
      - run 020: ``rtl`` 7 of 7 in the partition's SIGNOFF PASS
+   * - R20
+     - The flow and sign-off read the flow platform's copy of the kit's
+       standard-cell Liberty (revision 0.1.3); the kit ships revision
+       0.1.4, whose input capacitance ranges make some paths slower. Flat
+       timing, which reads the kit's revision, failed setup at slow by
+       -0.191 ns on three top paths of buffer chains at fanout 8 that the
+       flow had seen as met (run 021).
+     - high
+     - The flow platform takes the kit's standard-cell Liberty
+       (``scripts/ihp_setup.sh``, commit ``cc7b431``), so that every stage
+       times and repairs against revision 0.1.4.
+     - run 023: the top's patch with revision 0.1.4, flat timing met in
+       both modes at slow and fast, top SIGNOFF PASS; the partition and
+       the top's earlier stages only in a build from scratch (open)
 
 The outline part of R6 is covered by the outlines derived in
 :doc:`floorplan` from the frozen RTL (runs 007 and 008). R4 needs flat
@@ -584,3 +599,16 @@ moved registers leaves their contents to the check's 64 random runs; a
 fault that only the rings' bits show could pass there. Equivalence between
 the synthesised and the final netlist still pairs the rings' registers one
 by one, so only the step from RTL to synthesis rests on the random runs.
+
+Liberty revision
+----------------
+
+R20 was found by reading run 021's flat timing paths next to the flow's:
+the same netlists and SPEF files gave -0.191 ns with the kit's Liberty
+and +0.003 ns with the platform's. A comparison of the two files at slow
+showed input capacitance ranges on every pin as the main change between
+revisions 0.1.3 and 0.1.4, with 24 changed pin capacitances and about 420
+table rows that moved by at most 0.015 in their unit.
+Sign-off still reads the platform's copy; the flow now repairs against the
+more pessimistic revision, so that sign-off's slack and flat timing's agree
+within the ranges (run 023: sign-off +0.048 ns, flat timing +0.040 ns).

@@ -6,9 +6,12 @@ paths (``u_tpc/input_target[8]``, ``u_apb_core/tfci_done_q``,
 ``u_tpc/input_target[15]``), where the flow and sign-off had +0.003 ns
 (record 021). The two read different revisions of the kit's standard-cell
 Liberty: flat timing the kit's own (revision 0.1.4), the flow and sign-off
-the flow platform's copy (0.1.3). The files differ only in input
+the flow platform's copy (0.1.3). The files differ most in input
 capacitance: revision 0.1.4 gives each pin a range for rise and fall, and
-the timer takes its upper end for setup. The paths are chains of
+the timer takes its upper end for setup. A comparison of the slow files
+found besides that 24 changed pin capacitances and about 420 changed
+table rows (delay, transition, constraint and power), none by more than
+0.015 in its unit, and new SDF edge attributes. The paths are chains of
 ``sg13g2_buf_1`` at fanout 8 and a ``sg13g2_nor2_2`` driving 0.221 pF
 (1.43 ns edge), which the flow had seen as met and left alone.
 
