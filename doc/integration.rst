@@ -16,11 +16,9 @@ run 023, each with a SIGNOFF PASS from its own whole run, and every own
 check passing on them; the README gives the verdicts. It was built stage
 by stage, not by one ``make signoff`` on a clean checkout, and release 1.0
 has not been cut. Figures from runs 017 and 018 are of the state before
-it: pins, outline and scan chains did not change between them, the
-partition's timing views changed with run 020's patch, and the hand-off
-views under ``build/handoff`` are still those of runs 017 and 018. A figure
-that misses its limit or has not been measured on this state is marked
-open.
+it: pins, outline and scan chains did not change between them, and the
+partition's timing views changed with run 020's patch. A figure that
+misses its limit or has not been measured on this state is marked open.
 
 Outline
 -------
@@ -520,14 +518,14 @@ run 018 (6,961 flops) takes 278.44 us to load.
      - result
      - run
      - state
-   * - routed partition of run 017
+   * - routed partition of run 020
      - 4 chains, each pattern back after exactly 1,585 cycles
-     - 017
+     - 023
      - met
-   * - routed top of run 018 with that partition
+   * - routed top of run 023 with that partition
      - 6 chains, each pattern back after exactly its length (6,340 four
        times, 6,961 and 86 cycles), 7,009 bits checked a chain
-     - 018
+     - 023
      - met
 
 Note that only ``func`` and ``shift`` are constrained. Capture with
@@ -570,13 +568,14 @@ The millivolt figures are the shares of 1.20 V.
    * - rake_part
      - 2.0%
      - 24 mV
-     - pass on ``VDD`` and ``VSS``
-     - 017
+     - pass: 0.053% (0.64 mV) on ``VDD``, 0.050% on ``VSS``
+     - 020
    * - rake_top
      - 1.0%
      - 12 mV
-     - pass on ``VDD`` and ``VSS``, with the partition of run 017
-     - 018
+     - pass: 0.076% on ``VDD``, 0.188% (2.26 mV) on ``VSS``, with the
+       partition of run 020
+     - 023
    * - block
      - 3.0%
      - 36 mV
@@ -593,12 +592,11 @@ block's budget.
    ============== ========== ================= =====
    level          power      current at 1.20 V run
    ============== ========== ================= =====
-   one partition  23.76 mW   19.8 mA           017
-   whole block    103.96 mW  86.6 mA           012
+   one partition  23.80 mW   19.8 mA           020
+   whole block    104.77 mW  87.3 mA           023
    ============== ========== ================= =====
 
-The whole block's figure is run 012's, because run 018's sign-off run
-ended before it wrote its figures. The currents are power over 1.20 V. Both powers are estimates, because the
+The currents are power over 1.20 V. Both powers are estimates, because the
 SRAMs count by their Liberty tables and the top counts each partition by
 the power of that partition's sign-off run.
 
@@ -616,11 +614,16 @@ that lists each file:
 * SDC for ``func`` and ``shift``.
 
 The same is written for ``rake_part``, and the sky130 netlists and their
-cell table come with them. On the databases of runs 017 and 018 the
-target wrote 27 files in 667 s and read them back: the LEF and Liberty
-files load in OpenROAD and OpenSTA, the GDS files stream in KLayout, and
-the IHP and sky130 netlists link (``PASS handoff: build/handoff reads
-back``). That folder is not a release: the databases are not signed off.
+cell table come with them. On copies of the final databases of runs 020
+(partition) and 023 (top) the target wrote 27 files in about ten minutes
+and read them back: the LEF and Liberty files load in OpenROAD and
+OpenSTA, the GDS files stream in KLayout, and the IHP and sky130 netlists
+link (``PASS handoff: build/handoff reads back``; manifest of commit
+``d722e50`` with these notes being edited). The timing views of that
+folder were written with the kit's Liberty revision 0.1.4, those that the
+top's flow read with revision 0.1.3 (run 020). That folder is not a
+release: the state was built stage by stage, and release 1.0 has not been
+cut.
 
 The pin orders are generated into ``doc/pins/rake_top.txt`` and
 ``doc/pins/rake_part.txt``, with each pin's edge, layer and centre and the
@@ -657,10 +660,11 @@ abstract models:
   from the partition's extraction, one corner a session. Paths inside
   the partitions are not in the top's slack, and only our flat timing
   across both netlists and their SPEF files times the whole.
-* The top of run 018 was placed with views written from run 017's placed
-  partition (ideal clocks inside it), and its clock stage and routing read
-  the views of run 017's first build. Its sign-off and the hand-off read the
-  final partition's views, whose port timing did not change (run 018).
+* The top of runs 021 and 023 keeps run 018's placement, made with views
+  written from run 017's placed partition (ideal clocks inside it). Its
+  clock stage ran on views of run 020's build C, and its sign-off read
+  the final partition's views (build D), which moved every port arc of
+  the slow view by 8.7 ps (record 021).
 * Power and IR drop are computed at the typical corner and are estimates,
   as above.
 * The sky130 reference synthesis uses an SRAM with a typical view only
@@ -670,13 +674,16 @@ abstract models:
 Open items
 ----------
 
-These figures are open on the current state, with their values above:
+No figure of the current state misses its limit, and ``signoff/pending``
+is empty. What is open:
 
-* the clock skew over the four partitions (0.781 ns against 0.7) and six
-  groups of the top's port flops spread over 0.3 ns (run 018),
-* flat timing across both levels: setup -0.186 ns at slow inside the top's
-  TFCI unit and hold -0.034 ns at fast at the sample port (run 018),
-* the partition's ``rtl`` check of sign-off, which does not match the
-  channel estimator's ring registers (run 017).
-
-The items stand with their figures in ``signoff/pending``.
+* The state was built stage by stage (records 020, 021 and 023); one
+  ``make signoff`` on a clean checkout has not ended on it, and release
+  1.0 has not been cut.
+* The partition of run 020 and the top's stages before its patch were
+  built with the flow platform's Liberty revision 0.1.3; the flow now
+  reads the kit's revision 0.1.4 (R20 in :doc:`design_review`).
+* Flat hold at fast has +0.010 ns at the partitions' SRAM data inputs
+  (run 023).
+* The top's ``drc`` runs the kit's main rules, not its extra ones (run
+  022).
