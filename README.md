@@ -91,7 +91,13 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 - Flat hold at fast has +0.010 ns, inside the partitions (SRAM data
   inputs), where the partition's own sign-off gives +0.041 ns.
 - The TPC comparison and the hand-off views on the current netlists.
-- Bench time: 101 s and 97 s for the four runs against 40 s.
+- Bench time: 101 s and 97 s for the four runs against 40 s (a note of
+  sign-off's, not a failed check). Verilator runs the bench at about
+  320 us of chip time a second (partition run 020's logs), so one 10 ms
+  radio frame takes about 31 s: the workload run covers a frame and a slot
+  (11 ms, 37 s) and the overflow run two frames (20 ms, 65 s), which its
+  checks of the second frame's TFCI words need. No cheap cut was found,
+  and none was made.
 - Folding the routine repairs into their stages (the partition's ECO still
   routes everything again).
 - One `make signoff` on a clean checkout of this state, and release 1.0.
