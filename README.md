@@ -152,8 +152,10 @@ stitched, the floorplan and scan check (with its four bad cases, which must
 fail), and `signoff run --early` at both levels. It took 23 minutes (1,393 s) on a
 clean checkout of commit `1bf67aa` with an empty HOME (15 cores, with no
 other run beside it), 25 minutes (1,529 s) on commit `6c98243` beside
-both levels' sign-off runs, and 27 minutes (1,630 s) on commit `c0c7270`
-beside the top's patch and sign-off runs, against an aim of 20. Other
+both levels' sign-off runs, 27 minutes (1,630 s) on commit `c0c7270`
+beside the top's patch and sign-off runs, and 27 minutes (1,649 s) on
+commit `d722e50` beside a build of the partition, two TPC runs and the
+hand-off views (load about 20 on 15 cores), against an aim of 20. Other
 targets:
 
     make part-final                      # partition to GDS (build/flow/rake_part/6_final.gds)
