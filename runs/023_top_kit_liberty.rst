@@ -109,6 +109,27 @@ and is within the partition, whose own sign-off gives +0.041 ns of hold
 with its views; flat timing reads the kit's 0.1.4 Liberty where the
 partition was built and signed off with 0.1.3.
 
+TPC comparison and hand-off views
+---------------------------------
+
+``make tpc-compare`` with ``TPC_IHP_PART`` and ``TPC_IHP_TOP`` naming run
+020's and run 023's ``6_final.v`` (the sky130 netlists of run 018, whose
+sources have not changed), under the load of the top's sign-off run::
+
+    tpc_compare: runs took 4567 s
+    tpc_compare: TPC STREAM 256 words from edge 48963 to 1084400, 0 bench errors
+    tpc_compare: TPC STREAM 256 words from edge 48963 to 1084400, 0 bench errors
+    tpc_compare: 256 TPC words identical, edges 48963 to 1084400
+    tpc_compare: PASS
+
+``make handoff`` on copies of the same final databases, SPEF and views
+(``HANDOFF_PART_FINAL``, ``HANDOFF_TOP_FINAL``, ``HANDOFF_PART_VIEWS``)
+wrote 27 files in about ten minutes and read them back
+(``PASS handoff: build/handoff reads back``). Its timing views were
+written with the kit's Liberty revision 0.1.4. The pin orders that it
+wrote equal ``doc/pins/`` but for their first line, which names the
+database.
+
 What this run does not cover
 ----------------------------
 

@@ -64,7 +64,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | coverage | lines and branches 90% | coverage 3 of 3 | 020 | met |
 | mutants | 85% of 30, 70% of 20 | mutants 2 of 2 at both levels | 020, 023 | met |
 | sky130 reference | same RTL, macros and clock-gate cell | checks pass: 120 clock gates on sdlclkp (each with its enable logic), 68 sky130 SRAM macros against 20 IHP, 32,407 flops on IHP; 135,768 sky130 cells against 161,029 IHP cells without counted-out buffers (synthesised IHP netlists) | 018, `ea24a20` | met |
-| IHP against sky130 TPC stream | identical over one slot | 256 TPC words identical on runs 017 and 018's routed netlists; not repeated on runs 020 and 021 | 018 | open |
+| IHP against sky130 TPC stream | identical over one slot | 256 TPC words identical, cycles 48,963 to 1,084,400, on run 020's and run 023's routed netlists | 023 | met |
 
 
 ### Closed in this state
@@ -81,6 +81,8 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
   routed netlists (R17, R18).
 - Scan shift through all six chains, the four-state run, utilisation and
   channels, the sky130 cell table.
+- The TPC stream comparison on the routed netlists of runs 020 and 023,
+  and the hand-off views of that state, read back (record 023).
 
 ### Open
 
@@ -90,7 +92,6 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
   0.1.4 reaches them only in a build from scratch.
 - Flat hold at fast has +0.010 ns, inside the partitions (SRAM data
   inputs), where the partition's own sign-off gives +0.041 ns.
-- The TPC comparison and the hand-off views on the current netlists.
 - Bench time: 101 s and 97 s for the four runs against 40 s (a note of
   sign-off's, not a failed check). Verilator runs the bench at about
   320 us of chip time a second (partition run 020's logs), so one 10 ms
