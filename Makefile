@@ -44,17 +44,18 @@ signoff-top: top-final
 # build/signoff/rake_part. The checks and views run beside the top's sign-off. Each sign-off run's
 # log is a target that appears only once the run has ended, so an interrupted chain goes on from
 # where it stopped. A verdict does not stop what follows it; the chain fails at its end if either
-# level is not SIGNOFF PASS.
+# level is not SIGNOFF PASS. The flow's folders are written out here, since flow/flow.mk, which names
+# them, is included below and prerequisites are expanded as they are read.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_SOURCES = $(shell git ls-files rtl tb model designs signoff flow/sdc)
 FINAL_CHECKS = check-own check-own-cases sky130-synth tpc-compare tpc-compare-bad handoff
 FINAL_NETLISTS = TPC_IHP_PART=build/flow/rake_part/6_final.v TPC_IHP_TOP=build/flow/rake_top/6_final.v
 
-build/signoff_part.log: $(PART_BUILD)/6_final.gds $(SIGNOFF_SOURCES)
+build/signoff_part.log: build/flow/rake_part/6_final.gds $(SIGNOFF_SOURCES)
 	signoff run signoff/rake_part.toml -j $(SIGNOFF_JOBS) --record > $@.partial 2>&1; \
 	  mv $@.partial $@; tail -3 $@
 
-build/signoff_top.log: $(TOP_BUILD)/6_final.gds build/signoff_part.log $(SIGNOFF_SOURCES)
+build/signoff_top.log: build/flow/rake_top/6_final.gds build/signoff_part.log $(SIGNOFF_SOURCES)
 	signoff run signoff/rake_top.toml -j $(SIGNOFF_JOBS) --record > $@.partial 2>&1; \
 	  mv $@.partial $@; tail -3 $@
 
