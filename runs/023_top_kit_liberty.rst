@@ -122,6 +122,13 @@ sources have not changed), under the load of the top's sign-off run::
     tpc_compare: 256 TPC words identical, edges 48963 to 1084400
     tpc_compare: PASS
 
+Its bad case (``make tpc-compare-bad``: one gate of the sky130 top that
+drives the TPC decision, ``_7574_``, changed from ``nand2_1`` to
+``nor2_1``) on the same IHP netlists::
+
+    tpc_compare: 148 IHP words have no match, the first is 'word 48963 12 1' against 'word 48963 12 0'
+    tpc_compare: FAILED AS EXPECTED on the altered netlist
+
 ``make handoff`` on copies of the same final databases, SPEF and views
 (``HANDOFF_PART_FINAL``, ``HANDOFF_TOP_FINAL``, ``HANDOFF_PART_VIEWS``)
 wrote 27 files in about ten minutes and read them back
