@@ -43,9 +43,13 @@ record says otherwise. Clocks are ideal until the clock tree is built.
                                 (PASS)
    023   rake_top     f272dec   patch, GDS,        +0.048   0.000    +0.073  3         0     die 12.98 mm2
                                 sign-off (PASS)
+   024   rake_part    50a1ec8   clean chain: GDS,  +0.599   0.000    +0.046  0         0     0.617 utilisation
+                                sign-off (PASS)
+   024   rake_top     50a1ec8   clean chain:       +0.096   0.000    +0.049  0         n/a   die 12.98 mm2
+                                global routing
    ===== ============ ========= ================== ======== ======== ======= ========= ===== ==================
 
-Runs 020, 022 and 023: WNS and hold are sign-off's own figures (``setup_slack_ns``,
+Runs 020, 022, 023 and 024's partition: WNS and hold are sign-off's own figures; 024's top row is its global route's (``setup_slack_ns``,
 ``hold_slack_ns``); run 019 rewrote run 017's figures. Run 021's are the
 flow's final report, and its overflow is the global route's (it has had
 no sign-off run). Run 015's figures are the flow's final report; its sign-off run was
@@ -84,3 +88,4 @@ violations; sign-off's drc passed on the top's GDS of both runs (record
 * :doc:`021_top_seventh_pass`
 * :doc:`022_top_signoff`
 * :doc:`023_top_kit_liberty`
+* :doc:`024_clean_chain`

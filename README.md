@@ -99,9 +99,18 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
   (11 ms, 37 s) and the overflow run two frames (20 ms, 65 s), which its
   checks of the second frame's TFCI words need. No cheap cut was found,
   and none was made.
-- Folding the routine repairs into their stages (the partition's ECO still
-  routes everything again).
-- One `make signoff` on a clean checkout of this state, and release 1.0.
+- One `make signoff` on a clean checkout, and release 1.0. The first
+  such chain (run 024) built the partition from RTL with the kit's
+  Liberty revision 0.1.4 in 5,545 s, and it signs off (SIGNOFF PASS, 29
+  checks, setup +0.599 ns, hold +0.046 ns); the chain's top had reached
+  global routing with no overflow. That partition's registers spread over
+  0.743 ns at slow (run 020's: 0.543 ns), more than the 0.7 ns allowed for
+  the skew over all four partitions, so the chain's top cannot pass the
+  skew check: the partition's clock spread must be planned in its clock
+  stage and the chain run again (record 024).
+- Folding the routine repairs into their stages: the partition's ECO still
+  routes everything again, and its clock balancing by estimates after
+  routing did not carry over to a fresh build (record 024).
 
 
 ## Documents
