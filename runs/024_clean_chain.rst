@@ -106,18 +106,24 @@ clock stage with a tighter spread, and the top after it.
 
 What the logs show: the ECO left the registers at 2.311 to 2.945 ns
 (median 2.588, estimates before its full reroute). The patch then delayed
-79 early leaf nets, which took the latest register to 3.133 ns, and fed 18
-late registers from nets further up their trees, which left 2.282 to 2.932
-ns by its estimate; 15 groups of ``u_regs/pilot`` registers at +0.28 ns
-found no earlier net with room. Sign-off's extracted wires moved the last
-ones to 3.041 ns. A timing of the final partition netlist with an ideal
-source and nominal parasitics (a scratch script, not a project check) put
-``u_dsp/u_despreader``'s ``base``, ``read_addr`` and ``issue_finger``
-registers last (2.648 ns, 0.13 ns after the next group) and
-``u_dsp/u_sir/square[0][2]`` and ``u_dsp/u_combiner/scan_first`` first
-(1.94 ns). The patch fed four despreader registers from
-``clknet_4_5_0_u_dsp/despread_clk``, which adds their load to every leaf
-below that net; whether that made the group late was not measured.
+79 early leaf nets, which took the latest register to 3.133 ns by its own
+estimate, and fed 18 late registers from nets further up their trees,
+which left 2.282 to 2.932 ns by that estimate; 15 groups of
+``u_regs/pilot`` registers at +0.28 ns found no earlier net with room.
+
+A timing of the final partition with its slow SPEF and its SDC, in the
+flow's own loader (a scratch script, not a project check), gives the
+registers' arrivals at slow: min 2.367, 1% 2.384, median 2.608, 99% 2.970,
+99.9% 3.150 and max 3.151 ns. The last 18 are ``u_dsp/u_despreader``'s
+``read_addr``, ``base`` and ``issue_finger`` registers on three leaf nets
+(``clknet_leaf_21`` to ``clknet_leaf_23`` of ``despread_clk``), at 3.14 to
+3.15 ns, which the patch's estimate had not put among the late ones; next
+come the ``u_regs/pilot`` groups, up to 2.978 ns. The earliest are
+``u_dsp/u_sir/square[0][2]`` and ``u_dsp/u_combiner/scan_first`` on
+``combine_clk`` leaves (2.37 to 2.38 ns). Without the 18 despreader
+registers the spread would be 0.611 ns. The patch times the nets of
+the buffers that it adds without their wires, and those nets moved most
+once routed.
 
 Run 020's spread (0.543 ns) came from the same scripts on a database that
 had been through several ECO and patch rounds (records 017 to 020). The
