@@ -121,9 +121,18 @@ registers' arrivals at slow: min 2.367, 1% 2.384, median 2.608, 99% 2.970,
 come the ``u_regs/pilot`` groups, up to 2.978 ns. The earliest are
 ``u_dsp/u_sir/square[0][2]`` and ``u_dsp/u_combiner/scan_first`` on
 ``combine_clk`` leaves (2.37 to 2.38 ns). Without the 18 despreader
-registers the spread would be 0.611 ns. The patch times the nets of
-the buffers that it adds without their wires, and those nets moved most
-once routed.
+registers the spread would be 0.611 ns.
+
+The three late leaves hang from ``clkbuf_5_10_0_u_dsp/despread_clk``
+(``sg13g2_buf_16`` at 447, 646 um), 260 to 310 um from their leaf buffers
+(391 to 408 um, 907 to 956 um), and that buffer hangs from
+``clkbuf_4_5_0_u_dsp/despread_clk`` (``sg13g2_buf_8``, fanout 6). The patch
+fed four late registers of other leaves from that same net
+(``patch: ... now fed from clknet_4_5_0_u_dsp/despread_clk``), adding their
+buffers and the wires to them to its load. The patch times those new nets
+without wires, so it did not see the net's delay grow for the leaves that
+stayed under it. That the added load is what made the three leaves late is
+read from the tree and the log, not measured.
 
 Run 020's spread (0.543 ns) came from the same scripts on a database that
 had been through several ECO and patch rounds (records 017 to 020). The
