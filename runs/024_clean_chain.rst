@@ -127,9 +127,9 @@ The three late leaves hang from ``clkbuf_5_10_0_u_dsp/despread_clk``
 (``sg13g2_buf_16`` at 447, 646 um), 260 to 310 um from their leaf buffers
 (391 to 408 um, 907 to 956 um), and that buffer hangs from
 ``clkbuf_4_5_0_u_dsp/despread_clk`` (``sg13g2_buf_8``, fanout 6). The patch
-fed four late registers of other leaves from that same net
-(``patch: ... now fed from clknet_4_5_0_u_dsp/despread_clk``), adding their
-buffers and the wires to them to its load. The patch times those new nets
+fed five late registers of other leaves from that same net through three
+buffers (``clock balance: ... now fed from clknet_4_5_0_u_dsp/despread_clk``),
+adding those buffers and the wires to them to its load. The patch times those new nets
 without wires, so it did not see the net's delay grow for the leaves that
 stayed under it. That the added load is what made the three leaves late is
 read from the tree and the log, not measured.
