@@ -147,10 +147,12 @@ The top was built from a fresh floorplan and placement with this
 partition's views::
 
     3_1_global_place.odb 1197 s   3_3_repair.odb 539 s   4_cts.odb 712 s
-    5_0_repair.odb 275 s          5_1_grt.odb 111 s
+    5_0_repair.odb 275 s          5_1_grt.odb 111 s      5_2_route.odb 2135 s
 
 Global routing had no overflow (run 021: 3), with setup +0.096 ns and
 hold +0.049 ns at fast on the global routes (``5_1_grt.rpt``). The clock
 stage's estimates: top registers -0.149 to +0.161 ns from the partitions'
-mean at slow. Detailed routing had not ended when this record was
-written; ``make signoff`` goes on from the last finished stage.
+mean at slow. Detailed routing went 19,499, 4,909, 4,404, 143, 17, 1
+and 0 violations in seven iterations. The antenna stage and the patch had
+not ended when this record was written; ``make signoff`` goes on from the
+last finished stage.

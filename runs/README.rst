@@ -45,11 +45,11 @@ record says otherwise. Clocks are ideal until the clock tree is built.
                                 sign-off (PASS)
    024   rake_part    50a1ec8   clean chain: GDS,  +0.599   0.000    +0.046  0         0     0.617 utilisation
                                 sign-off (PASS)
-   024   rake_top     50a1ec8   clean chain:       +0.096   0.000    +0.049  0         n/a   die 12.98 mm2
-                                global routing
+   024   rake_top     50a1ec8   clean chain:       +0.096   0.000    +0.049  0         0     die 12.98 mm2
+                                detailed routing
    ===== ============ ========= ================== ======== ======== ======= ========= ===== ==================
 
-Runs 020, 022, 023 and 024's partition: WNS and hold are sign-off's own figures; 024's top row is its global route's (``setup_slack_ns``,
+Runs 020, 022, 023 and 024's partition: WNS and hold are sign-off's own figures; 024's top row is its global route's, with detailed routing's violations (``setup_slack_ns``,
 ``hold_slack_ns``); run 019 rewrote run 017's figures. Run 021's are the
 flow's final report, and its overflow is the global route's (it has had
 no sign-off run). Run 015's figures are the flow's final report; its sign-off run was

@@ -102,8 +102,8 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 - One `make signoff` on a clean checkout, and release 1.0. The first
   such chain (run 024) built the partition from RTL with the kit's
   Liberty revision 0.1.4 in 5,545 s, and it signs off (SIGNOFF PASS, 29
-  checks, setup +0.599 ns, hold +0.046 ns); the chain's top had reached
-  global routing with no overflow. That partition's registers spread over
+  checks, setup +0.599 ns, hold +0.046 ns); the chain's top was routed
+  with no overflow and no router violation, its patch not yet run. That partition's registers spread over
   0.743 ns at slow (run 020's: 0.543 ns), more than the 0.7 ns allowed for
   the skew over all four partitions, so the chain's top cannot pass the
   skew check: the partition's clock spread must be planned in its clock
