@@ -17,12 +17,12 @@ set dbu [$block getDbUnitsPerMicron]
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 flow/rake_top/extract.tcl >@ stdout 2>@ stderr
 
 # PARASITICS
-# The extracted wires time every net. A net that the repairs below change is estimated again from
-# placement: with no estimate at all the resizer takes such a net as bare pins (EST-0027), and in
-# run 026 it upsized two cells on u_tpc's target lookup against a wireless load, reported +0.002 ns
-# where the routed wires then gave -0.056 ns. The estimate comes first, and the extracted SPEF
-# replaces it on every net that it holds.
-estimate_parasitics -placement
+# The extracted wires time every net. A net that the repairs below change loses them, and the
+# resizer, which has no estimate here, takes it as bare pins (EST-0027): in run 026 it upsized two
+# cells on u_tpc's target lookup against a wireless load and reported +0.002 ns, where the routed
+# wires then gave -0.056 ns. An estimate from placement ahead of the SPEF served on run 026's top,
+# but on run 028's it stopped repair_design inside the incremental global route (RSZ-0074, a net
+# whose guides could not be restored after hold repair), so the margin below covers this as well.
 read_corner_spefs build/flow/rake_top/5_4_patch
 
 set before [dict create]
@@ -93,12 +93,12 @@ puts "patch: [llength $port_clock_pins] registers behind input ports get $patch_
 # ELECTRICAL, SETUP AND HOLD
 repair_design
 # The routing below moves more than the repairs: it routes again every net of a changed cell, and
-# the 186 nets that get antenna diodes, and their neighbours' coupling changes with them. In the
-# test of this stage on run 026's routed top, u_tfci/u_queue/entry[0][2] had +0.172 ns on the
-# extracted wires before it and -0.015 ns after it: the wire of u_tfci/_0536_ gained 8 fF from
-# neighbours routed again (+0.12 ns on its nand4_1), and two nets beside the clock trunk, routed
-# again for their diodes, moved away (-0.10 ns on both clock edges). Setup is therefore repaired
-# here to patch_setup_margin, which covers that change.
+# the 186 nets that get antenna diodes, and their neighbours' coupling changes with them. In a test
+# of this stage on run 026's routed top, u_tfci/u_queue/entry[0][2] had +0.172 ns on the extracted
+# wires before it and -0.015 ns after it: the wire of u_tfci/_0536_ gained 8 fF from neighbours
+# routed again (+0.12 ns on its nand4_1), and two nets beside the clock trunk, routed again for their
+# diodes, moved away (-0.10 ns on both clock edges). Setup is therefore repaired here to
+# patch_setup_margin, which covers that change and the bare-pin view of the changed nets above.
 set patch_setup_margin 0.2
 repair_timing -setup -sequence "sizeup,swap,buffer" -repair_tns 100 -setup_margin $patch_setup_margin
 repair_timing -hold -hold_margin $patch_hold_margin -allow_setup_violations
