@@ -34,7 +34,6 @@ remove_fillers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental -congestion_iterations $route_congestion_iterations -allow_congestion
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 unset_dont_touch $clock_gates
 
@@ -222,6 +221,14 @@ puts "patch: [llength $diodes] antenna diodes"
 # A buffer that the repairs above added can make an upright crossing, which goes round as in the
 # route repair stage. Its nets are routed again below with the others on changed cells.
 detour_crossings $repeater_buffer
+
+# INCREMENTAL GLOBAL ROUTE
+# It starts only now, after every edit above. Started ahead of the repairs, it routed each net that
+# they changed while they ran: on run 028's top two nets could not be restored from their guides
+# (GRT-0304), hold repair then stopped after one buffer with 127 endpoints short (-0.026 ns before
+# it), and the next repair_design stopped on a net that its global route no longer reached
+# (RSZ-0074). Started here, it takes the edited database as it stands.
+global_route -start_incremental -congestion_iterations $route_congestion_iterations -allow_congestion
 
 # PLACEMENT
 set changed {}
