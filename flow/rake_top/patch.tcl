@@ -35,47 +35,14 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# STALE GUIDES
-# A net whose stored global route misses one of its pins cannot be restored by the incremental
-# global route once a repair changes it. On run 028's top two such scan nets got hold buffers
-# (GRT-0304), hold repair then stopped after one buffer with 127 endpoints short (-0.026 ns before
-# it), and the next repair_design stopped on a net that its global route no longer reached
-# (RSZ-0074). The repairs leave such nets alone: they keep their routed wires.
-proc stale_guide_nets {} {
-  set block [ord::get_db_block]
-  set stale {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    set boxes [lmap guide [$net getGuides] {$guide getBox}]
-    if {![llength $boxes]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set pin [$iterm getBBox]
-      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-      set covered 0
-      foreach box $boxes {
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-          set covered 1
-          break
-        }
-      }
-      if {!$covered} {
-        lappend stale [$net getName]
-        break
-      }
-    }
-  }
-  return $stale
-}
-set stale_nets [stale_guide_nets]
-puts "patch: [llength $stale_nets] nets whose global route misses a pin, left alone by the repairs: [lrange $stale_nets 0 9]"
-foreach name $stale_nets {
-  set_dont_touch [get_nets $name]
-}
+# FRESH GLOBAL ROUTE
+# The incremental global route restores a net from its stored global route once a repair changes
+# it, and some stored routes miss a pin: on run 028's top two scan nets that took hold buffers
+# could not be restored (GRT-0304), hold repair then stopped after one buffer with 127 endpoints
+# short (-0.026 ns before it), and the next repair_design stopped on a net that its global route no
+# longer reached (RSZ-0074). The routed nets are therefore routed globally once more here, which
+# leaves their wires as they are and gives every net a global route through all its pins.
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion
 
 global_route -start_incremental -congestion_iterations $route_congestion_iterations -allow_congestion
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
