@@ -31,20 +31,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# FRESH GLOBAL ROUTE
-# The incremental global route restores a net from its stored global route once a repair changes
-# it, and some stored routes miss a pin: on run 028's top two scan nets that took hold buffers
-# could not be restored (GRT-0304), hold repair then stopped after one buffer with 127 endpoints
-# short (-0.026 ns before it), and the next repair_design stopped on a net that its global route no
-# longer reached (RSZ-0074). The routed nets are therefore routed globally once more here, which
-# leaves their wires as they are and gives every net a global route through all its pins.
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion
-
-global_route -start_incremental -congestion_iterations $route_congestion_iterations -allow_congestion
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 unset_dont_touch $clock_gates
 
@@ -289,7 +275,18 @@ foreach net [dict values $touched] {
   }
 }
 puts "patch: wires of [dict size $touched] nets removed, $shorts of them named by the router's violations"
-global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion \
+# GLOBAL ROUTE
+# The repairs above run with no global route loaded, and every net is routed globally here, after
+# them. With an incremental global route open during the repairs, each net that they changed was
+# restored from its stored global route; on run 028's top two scan nets that took hold buffers could
+# not be (GRT-0304: the stored route missed a pin, and a new global route of the whole top missed it
+# too), hold repair then stopped after one buffer with 127 endpoints short (-0.026 ns before it),
+# and the next repair_design stopped on a net that its global route no longer reached (RSZ-0074).
+# The routed nets keep their wires; only those removed above are routed again in detail.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file build/flow/rake_top/5_4_congestion.rpt
 set crossing [crossings_in_guides]
 puts "patch: upright crossings: [llength $crossing] nets on TopMetal1 over a partition outside the strips [lrange $crossing 0 9]"
