@@ -95,10 +95,11 @@ repair_design
 # routed again (+0.12 ns on its nand4_1), and two nets beside the clock trunk, routed again for their
 # diodes, moved away (-0.10 ns on both clock edges). Setup is therefore repaired here to
 # patch_setup_margin, which covers that change and the bare-pin view of the changed nets above.
-# Pin swaps are left out: with no global route loaded, a swap stops OpenROAD in the global
-# router's record of changed nets (a segmentation fault in GlobalRouter::addDirtyNet, run 028).
+# Setup is repaired by sizing alone: with no global route loaded, a pin swap stops OpenROAD in
+# GlobalRouter::addDirtyNet and a new buffer in GlobalRouter::getPinGridPositions (segmentation
+# faults, run 028), since the resizer takes the routed database as globally routed.
 set patch_setup_margin 0.2
-repair_timing -setup -sequence "sizeup,buffer" -repair_tns 100 -setup_margin $patch_setup_margin
+repair_timing -setup -sequence "sizeup" -repair_tns 100 -setup_margin $patch_setup_margin
 repair_timing -hold -hold_margin $patch_hold_margin -allow_setup_violations
 
 # Delay cells from the hold repair can drive long wires, as in the partition (runs/015).
