@@ -20,9 +20,9 @@ exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 flow/rake_top/ext
 # The extracted wires time every net. A net that the repairs below change loses them, and the
 # resizer, which has no estimate here, takes it as bare pins (EST-0027): in run 026 it upsized two
 # cells on u_tpc's target lookup against a wireless load and reported +0.002 ns, where the routed
-# wires then gave -0.056 ns. An estimate from placement ahead of the SPEF served on run 026's top,
-# but on run 028's it stopped repair_design inside the incremental global route (RSZ-0074, a net
-# whose guides could not be restored after hold repair), so the margin below covers this as well.
+# wires then gave -0.056 ns. An estimate from placement ahead of the SPEF, tried on run 026's and
+# run 028's tops, did not change how the global route below behaved, and is not used; the margin
+# below covers this view as well.
 read_corner_spefs build/flow/rake_top/5_4_patch
 
 set before [dict create]
@@ -31,6 +31,89 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GUIDES OVER PINS
+# The incremental global route restores a net from its stored guides once a repair changes it, and
+# fails where a pin reaches past them (GRT-0304). On run 028's top two scan nets whose Metal1 pins
+# straddle a global-route cell boundary took hold buffers and could not be restored; hold repair
+# then stopped after one buffer with 127 endpoints short (-0.026 ns before it), and the next
+# repair_design stopped on a net that its global route did not reach (RSZ-0074). Without a global
+# route loaded, the resizer stops OpenROAD in the global router instead (segmentation faults on a
+# pin swap, a sizing and a new buffer). So each global-route cell under a pin that no guide of the
+# pin's layer covers gets a guide of that layer; it adjoins the guide that covers the rest of the pin.
+proc extend_guides {} {
+  set block [ord::get_db_block]
+  set step 0
+  set added 0
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+      continue
+    }
+    set boxes [dict create]
+    foreach guide $guides {
+      set box [$guide getBox]
+      dict lappend boxes [[$guide getLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {!$step} {
+        set step [expr {min([$box dx], [$box dy])}]
+      }
+    }
+    set grown 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set layer ""
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] ne "NULL"} {
+            set layer [$shape getTechLayer]
+            break
+          }
+        }
+        if {$layer ne ""} {
+          break
+        }
+      }
+      if {$layer eq ""} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      for {set x [expr {[$pin xMin] / $step * $step}]} {$x < [$pin xMax]} {incr x $step} {
+        for {set y [expr {[$pin yMin] / $step * $step}]} {$y < [$pin yMax]} {incr y $step} {
+          set covered 0
+          foreach box [expr {[dict exists $boxes [$layer getName]] ? [dict get $boxes [$layer getName]] : {}}] {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x + $step <= $x1 && $y >= $y0 && $y + $step <= $y1} {
+              set covered 1
+              break
+            }
+          }
+          if {!$covered} {
+            set rect [odb::Rect]
+            $rect init $x $y [expr {$x + $step}] [expr {$y + $step}]
+            odb::dbGuide_create $net $layer $layer $rect 0
+            dict lappend boxes [$layer getName] [list $x $y [expr {$x + $step}] [expr {$y + $step}]]
+            incr added
+            set grown 1
+          }
+        }
+      }
+    }
+    incr nets $grown
+  }
+  puts "patch: $added guides added under pins of $nets nets (global-route cells of $step database units)"
+}
+extend_guides
+
+global_route -start_incremental -congestion_iterations $route_congestion_iterations -allow_congestion
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 unset_dont_touch $clock_gates
 
@@ -95,11 +178,8 @@ repair_design
 # routed again (+0.12 ns on its nand4_1), and two nets beside the clock trunk, routed again for their
 # diodes, moved away (-0.10 ns on both clock edges). Setup is therefore repaired here to
 # patch_setup_margin, which covers that change and the bare-pin view of the changed nets above.
-# Setup is repaired by sizing alone: with no global route loaded, a pin swap stops OpenROAD in
-# GlobalRouter::addDirtyNet and a new buffer in GlobalRouter::getPinGridPositions (segmentation
-# faults, run 028), since the resizer takes the routed database as globally routed.
 set patch_setup_margin 0.2
-repair_timing -setup -sequence "sizeup" -repair_tns 100 -setup_margin $patch_setup_margin
+repair_timing -setup -sequence "sizeup,swap,buffer" -repair_tns 100 -setup_margin $patch_setup_margin
 repair_timing -hold -hold_margin $patch_hold_margin -allow_setup_violations
 
 # Delay cells from the hold repair can drive long wires, as in the partition (runs/015).
@@ -278,18 +358,7 @@ foreach net [dict values $touched] {
   }
 }
 puts "patch: wires of [dict size $touched] nets removed, $shorts of them named by the router's violations"
-# GLOBAL ROUTE
-# The repairs above run with no global route loaded, and every net is routed globally here, after
-# them. With an incremental global route open during the repairs, each net that they changed was
-# restored from its stored global route; on run 028's top two scan nets that took hold buffers could
-# not be (GRT-0304: the stored route missed a pin, and a new global route of the whole top missed it
-# too), hold repair then stopped after one buffer with 127 endpoints short (-0.026 ns before it),
-# and the next repair_design stopped on a net that its global route no longer reached (RSZ-0074).
-# The routed nets keep their wires; only those removed above are routed again in detail.
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file build/flow/rake_top/5_4_congestion.rpt
 set crossing [crossings_in_guides]
 puts "patch: upright crossings: [llength $crossing] nets on TopMetal1 over a partition outside the strips [lrange $crossing 0 9]"
