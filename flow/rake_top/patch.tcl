@@ -20,9 +20,9 @@ exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 flow/rake_top/ext
 # The extracted wires time every net. A net that the repairs below change loses them, and the
 # resizer, which has no estimate here, takes it as bare pins (EST-0027): in run 026 it upsized two
 # cells on u_tpc's target lookup against a wireless load and reported +0.002 ns, where the routed
-# wires then gave -0.056 ns. An estimate from placement ahead of the SPEF, tried on run 026's and
-# run 028's tops, did not change how the global route below behaved, and is not used; the margin
-# below covers this view as well.
+# wires then gave -0.056 ns. An estimate from placement ahead of the SPEF served on run 026's top,
+# but on run 028's it stopped repair_design inside the incremental global route (RSZ-0074, a net
+# whose guides could not be restored after hold repair), so the margin below covers this as well.
 read_corner_spefs build/flow/rake_top/5_4_patch
 
 set before [dict create]
@@ -31,89 +31,23 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 
-# GUIDES OVER PINS
-# The incremental global route restores a net from its stored guides once a repair changes it, and
-# fails where a pin reaches past them (GRT-0304). On run 028's top two scan nets whose Metal1 pins
-# straddle a global-route cell boundary took hold buffers and could not be restored; hold repair
-# then stopped after one buffer with 127 endpoints short (-0.026 ns before it), and the next
-# repair_design stopped on a net that its global route did not reach (RSZ-0074). Without a global
-# route loaded, the resizer stops OpenROAD in the global router instead (segmentation faults on a
-# pin swap, a sizing and a new buffer). So each global-route cell under a pin that no guide of the
-# pin's layer covers gets a guide of that layer; it adjoins the guide that covers the rest of the pin.
-proc extend_guides {} {
-  set block [ord::get_db_block]
-  set step 0
-  set added 0
-  set nets 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set guides [$net getGuides]
-    if {![llength $guides]} {
-      continue
-    }
-    set boxes [dict create]
-    foreach guide $guides {
-      set box [$guide getBox]
-      dict lappend boxes [[$guide getLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      if {!$step} {
-        set step [expr {min([$box dx], [$box dy])}]
-      }
-    }
-    set grown 0
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        continue
-      }
-      set layer ""
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach shape [$mpin getGeometry] {
-          if {[$shape getTechLayer] ne "NULL"} {
-            set layer [$shape getTechLayer]
-            break
-          }
-        }
-        if {$layer ne ""} {
-          break
-        }
-      }
-      if {$layer eq ""} {
-        continue
-      }
-      set pin [$iterm getBBox]
-      for {set x [expr {[$pin xMin] / $step * $step}]} {$x < [$pin xMax]} {incr x $step} {
-        for {set y [expr {[$pin yMin] / $step * $step}]} {$y < [$pin yMax]} {incr y $step} {
-          set covered 0
-          foreach box [expr {[dict exists $boxes [$layer getName]] ? [dict get $boxes [$layer getName]] : {}}] {
-            lassign $box x0 y0 x1 y1
-            if {$x >= $x0 && $x + $step <= $x1 && $y >= $y0 && $y + $step <= $y1} {
-              set covered 1
-              break
-            }
-          }
-          if {!$covered} {
-            set rect [odb::Rect]
-            $rect init $x $y [expr {$x + $step}] [expr {$y + $step}]
-            odb::dbGuide_create $net $layer $layer $rect 0
-            dict lappend boxes [$layer getName] [list $x $y [expr {$x + $step}] [expr {$y + $step}]]
-            incr added
-            set grown 1
-          }
-        }
-      }
-    }
-    incr nets $grown
+# NO GLOBAL ROUTE DURING THE REPAIRS
+# The routed database keeps the global route's guides, and with them the resizer takes every net as
+# globally routed: with no incremental session open it stopped OpenROAD in the global router (run
+# 028: segmentation faults on a pin swap, a sizing and a new buffer), and with one open it restored
+# each changed net from its guides, which failed where a pin reaches past them (GRT-0304), turned
+# hold repair's view (127 endpoints short, then one), and stopped repair_design (RSZ-0074). The
+# guides go here, as they do in the partition's ECO, and the repairs see the extracted wires and
+# bare pins on the nets that they change. Every net is routed globally again after them.
+set guides 0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+    incr guides
   }
-  puts "patch: $added guides added under pins of $nets nets (global-route cells of $step database units)"
 }
-extend_guides
-
-global_route -start_incremental -congestion_iterations $route_congestion_iterations -allow_congestion
+puts "patch: $guides guides removed"
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 unset_dont_touch $clock_gates
 
@@ -358,7 +292,13 @@ foreach net [dict values $touched] {
   }
 }
 puts "patch: wires of [dict size $touched] nets removed, $shorts of them named by the router's violations"
-global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion \
+# GLOBAL ROUTE
+# Every net is routed globally again. The routed nets keep their wires; only those removed above
+# are routed again in detail.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file build/flow/rake_top/5_4_congestion.rpt
 set crossing [crossings_in_guides]
 puts "patch: upright crossings: [llength $crossing] nets on TopMetal1 over a partition outside the strips [lrange $crossing 0 9]"
