@@ -20,9 +20,9 @@ exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 flow/rake_top/ext
 # The extracted wires time every net. A net that the repairs below change loses them, and the
 # resizer, which has no estimate here, takes it as bare pins (EST-0027): in run 026 it upsized two
 # cells on u_tpc's target lookup against a wireless load and reported +0.002 ns, where the routed
-# wires then gave -0.056 ns. An estimate from placement ahead of the SPEF served on run 026's top,
-# but on run 028's it stopped repair_design inside the incremental global route (RSZ-0074, a net
-# whose guides could not be restored after hold repair), so the margin below covers this as well.
+# wires then gave -0.056 ns. An estimate from placement ahead of the SPEF, tried on run 026's and
+# run 028's tops, did not change how the repairs below fared inside the incremental global route,
+# and is not used; the margin below covers this view as well.
 read_corner_spefs build/flow/rake_top/5_4_patch
 
 set before [dict create]
@@ -31,23 +31,10 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-
-# NO GLOBAL ROUTE DURING THE REPAIRS
-# The routed database keeps the global route's guides, and with them the resizer takes every net as
-# globally routed: with no incremental session open it stopped OpenROAD in the global router (run
-# 028: segmentation faults on a pin swap, a sizing and a new buffer), and with one open it restored
-# each changed net from its guides, which failed where a pin reaches past them (GRT-0304), turned
-# hold repair's view (127 endpoints short, then one), and stopped repair_design (RSZ-0074). The
-# guides go here, as they do in the partition's ECO, and the repairs see the extracted wires and
-# bare pins on the nets that they change. Every net is routed globally again after them.
-set guides 0
-foreach net [$block getNets] {
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-    incr guides
-  }
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
-puts "patch: $guides guides removed"
+global_route -start_incremental -congestion_iterations $route_congestion_iterations -allow_congestion
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 unset_dont_touch $clock_gates
 
@@ -116,8 +103,13 @@ set patch_setup_margin 0.2
 repair_timing -setup -sequence "sizeup,swap,buffer" -repair_tns 100 -setup_margin $patch_setup_margin
 repair_timing -hold -hold_margin $patch_hold_margin -allow_setup_violations
 
-# Delay cells from the hold repair can drive long wires, as in the partition (runs/015).
-repair_design
+# Delay cells from the hold repair can drive long wires, as in the partition (runs/015). On run
+# 028's top this repair_design stopped on a net that its global route did not reach (RSZ-0074),
+# after hold repair had changed two scan nets whose guides miss a pin (GRT-0304): the error is
+# printed and the stage goes on, and sign-off's electrical check judges the wires.
+if {[catch {repair_design} message]} {
+  puts "patch: repair_design after hold repair stopped: $message"
+}
 repair_timing -hold -hold_margin $patch_hold_margin -allow_setup_violations
 
 # SYNCHRONISER CLEARS
@@ -292,13 +284,7 @@ foreach net [dict values $touched] {
   }
 }
 puts "patch: wires of [dict size $touched] nets removed, $shorts of them named by the router's violations"
-# GLOBAL ROUTE
-# Every net is routed globally again. The routed nets keep their wires; only those removed above
-# are routed again in detail.
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file build/flow/rake_top/5_4_congestion.rpt
 set crossing [crossings_in_guides]
 puts "patch: upright crossings: [llength $crossing] nets on TopMetal1 over a partition outside the strips [lrange $crossing 0 9]"
