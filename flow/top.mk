@@ -98,7 +98,10 @@ top-final: $(TOP_BUILD)/6_final.gds
 $(TOP_BUILD)/5_4_patch.odb: flow/rake_top/patch.tcl flow/rake_top/extract.tcl $(TOP_BUILD)/5_3_antennas.odb $(TOP_COMMON)
 	$(TOP_STAGE)
 
-$(TOP_BUILD)/6_final.odb: flow/rake_top/final.tcl $(TOP_BUILD)/5_4_patch.odb $(TOP_COMMON)
+$(TOP_BUILD)/5_5_eco.odb: flow/rake_top/eco.tcl flow/rake_top/extract_eco.tcl $(TOP_BUILD)/5_4_patch.odb $(TOP_COMMON)
+	$(TOP_STAGE)
+
+$(TOP_BUILD)/6_final.odb: flow/rake_top/final.tcl $(TOP_BUILD)/5_5_eco.odb $(TOP_COMMON)
 	$(TOP_STAGE)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(PART_BUILD)/6_final.gds

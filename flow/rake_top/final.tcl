@@ -1,7 +1,7 @@
 source $::env(RAKE_ROOT)/flow/rake_top/load.tcl
 
 set ::clock_tree_built 1
-open_stage build/flow/rake_top/5_4_patch.odb flow/sdc/rake_top.sdc
+open_stage build/flow/rake_top/5_5_eco.odb flow/sdc/rake_top.sdc
 set_propagated_clock [all_clocks]
 
 # SUPPLIES
