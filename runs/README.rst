@@ -57,9 +57,18 @@ record says otherwise. Clocks are ideal until the clock tree is built.
                                 first build)
    027   rake_part    2c27b70   clock stage trial, n/a      n/a      +0.050  0         n/a   spread 0.413 ns
                                 global routing                                                (estimate)
+   028   rake_part    2a1f43e   clean chain: GDS,  +0.595   0.000    +0.085  0         0     0.617 utilisation
+                                sign-off, release
+                                (PASS)
+   028   rake_top     e9a1b07   clean chain: GDS,  -0.009   -0.009   +0.038  0         0     skew 0.498 ns
+                                sign-off (FAIL:
+                                antenna,
+                                electrical)
    ===== ============ ========= ================== ======== ======== ======= ========= ===== ==================
 
-Run 026: the partition's figures are sign-off's; the top's are the flow's
+Run 028: the partition's figures are sign-off's; the top's are the flow's
+final report (slow setup, fast hold), with the skew from flat timing; its
+sign-off passed slack 42 of 42. Run 026: the partition's figures are sign-off's; the top's are the flow's
 final report, with the skew from flat timing (it had no sign-off run).
 Run 027: the global route's report, with the spread from a scratch timing.
 Run 025: the flow's final report (``6_final.rpt``), and the register spread of the partition's slow view. Runs 020, 022, 023 and 024's partition: WNS and hold are sign-off's own figures; 024's top row is its global route's, with detailed routing's violations (``setup_slack_ns``,
@@ -105,3 +114,4 @@ violations; sign-off's drc passed on the top's GDS of both runs (record
 * :doc:`025_partition_clock_balance`
 * :doc:`026_clean_chain`
 * :doc:`027_clock_stage_trial`
+* :doc:`028_clean_chain`

@@ -128,18 +128,22 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-set antenna_pins {}
-check_antennas -report_file build/flow/rake_top/5_5_antennas_before.rpt
-set channel [open build/flow/rake_top/5_5_antennas_before.rpt]
-set current ""
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
-    set current [string map {\\ ""} $name]
-  } elseif {[string match "*(VIOLATED)*" $line] && $current ne "" && $current ni $antenna_pins} {
-    lappend antenna_pins $current
+proc antenna_pins {report} {
+  check_antennas -report_file $report
+  set pins {}
+  set channel [open $report]
+  set current ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set current [string map {\\ ""} $name]
+    } elseif {[string match "*(VIOLATED)*" $line] && $current ne "" && $current ni $pins} {
+      lappend pins $current
+    }
   }
+  close $channel
+  return $pins
 }
-close $channel
+set antenna_pins [antenna_pins build/flow/rake_top/5_5_antennas_before.rpt]
 
 # Changes, inside an incremental global route: the resizer works through it on a routed database.
 remove_fillers
@@ -158,13 +162,17 @@ foreach name $delays {
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index
   incr index
 }
-set index 0
-foreach name $antenna_pins {
-  set pin [get_pins $name]
-  insert_buffer -buffer_cell $eco_antenna_buffer -load_pins $pin -location [pin_point $pin] \
-    -buffer_name eco_antenna_$index -net_name eco_antenna_net_$index
-  incr index
+proc antenna_buffers {pins prefix} {
+  global eco_antenna_buffer
+  set index 0
+  foreach name $pins {
+    set pin [get_pins $name]
+    insert_buffer -buffer_cell $eco_antenna_buffer -load_pins $pin -location [pin_point $pin] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    incr index
+  }
 }
+antenna_buffers $antenna_pins eco_antenna
 puts "eco: [dict size $resize] cells resized, [llength $delays] delay cells, [llength $antenna_pins] antenna buffers"
 
 # PLACEMENT
@@ -210,8 +218,59 @@ detailed_route -output_drc build/flow/rake_top/5_5_route_drc.rpt -droute_end_ite
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"
 }
-if {[check_antennas -report_file build/flow/rake_top/5_5_antennas.rpt]} {
-  puts "eco: antenna violations remain"
+# FURTHER ANTENNA ROUNDS
+# Nets routed again above can break the rule afresh (run 028: three, up to a ratio of 325 on Metal4),
+# so each round buffers their pins in the same way and routes the new nets, until none is left.
+set eco_antenna_rounds 3
+for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
+  set pins [antenna_pins build/flow/rake_top/5_5_antennas_$round.rpt]
+  if {![llength $pins]} {
+    break
+  }
+  remove_fillers
+  global_route -start_incremental -congestion_iterations $route_congestion_iterations -allow_congestion
+  set before_round [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_round [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  antenna_buffers $pins eco_antenna_round${round}
+  join_bands
+  detailed_placement
+  set new_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+    if {![dict exists $before_round [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set new_nets [$net getName] $net
+        }
+      }
+    }
+  }
+  global_connect
+  foreach net [dict values $new_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: antenna round $round, [llength $pins] buffers, wires of [dict size $new_nets] nets removed"
+  global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file build/flow/rake_top/5_5_congestion_$round.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route -output_drc build/flow/rake_top/5_5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  if {![design_is_routed]} {
+    error "eco: unrouted nets remain after antenna round $round"
+  }
+}
+if {[llength [antenna_pins build/flow/rake_top/5_5_antennas.rpt]]} {
+  puts "eco: antenna violations remain after $eco_antenna_rounds rounds"
 }
 report_design_area
 

@@ -8,31 +8,34 @@ identical hardened partitions (`rake_part`, four users each) under a top
 (`rake_top`), with 20 SRAM macros, and it is kept synthesisable on sky130hd
 as the reference.
 
-<img src="runs/pictures/rake_top_final_023.png" alt="Routed top" width="320">
+<img src="runs/pictures/rake_top_final_028.png" alt="Routed top" width="320">
 
-The routed top of run 023: the four partitions (grey), the TFCI and TPC
+The routed top of run 028: the four partitions (grey), the TFCI and TPC
 units in the north band, the sample and symbol ports' units in the west and
 east bands, and the APB side and registers in the south band.
 
-Both levels have a **SIGNOFF PASS**, each from its own whole run on
-databases built stage by stage, and every own check passes on them. One
-`make signoff` on a clean checkout has not ended on this state, and
-release 1.0 has not been cut. The RTL was frozen at commit `43f3d31` and
-changed after that for the failures of the top's sign-off run 012 (listed
-with their reasons in the specification's section on the freeze, reviewed
-as R9 to R11 in doc/design_review.rst).
+Both levels have had a **SIGNOFF PASS**, each from its own whole run on
+databases built stage by stage (partition run 020, top run 023), and every
+own check passed on them. From a clean checkout, the third chain of `make
+signoff` (run 028) signs off the partition, in a `--record` run and in a
+`--release` run, but not the top: its sign-off fails `antenna` (one net)
+and `electrical` (one pin), and flat timing misses setup by 0.009 ns and
+hold by 0.005 ns. Release 1.0 has not been cut. The RTL was frozen at
+commit `43f3d31` and changed after that for the failures of the top's
+sign-off run 012 (listed with their reasons in the specification's section
+on the freeze, reviewed as R9 to R11 in doc/design_review.rst).
 
-- `rake_part`: **SIGNOFF PASS** (run 020, commit `c0c7270`): 29 checks passed in a whole run with `--record`, slack 42 of 42 (setup +0.653 ns, hold +0.041 ns), electrical, clocks, DRC, LVS, antennas, IR, rtl, gatesim and mutants among them. It was built from run 017's ECO database with the patch of this commit, in a second checkout with its own build folder (record 020), with the flow platform's standard-cell Liberty (revision 0.1.3).
-- `rake_top`: **SIGNOFF PASS** (run 023, commit `f272dec`, with run 020's partition): 30 checks passed in a whole run with `--record` in 2,272 s, slack 42 of 42 (setup +0.048 ns, hold +0.073 ns), drc, lvs, routing, electrical, clocks, ir, rtl, gatesim, mutants, levels and goals among them. Its patch stage ran again from run 021's routed database with the kit's standard-cell Liberty (revision 0.1.4, commit `cc7b431`). Its `drc` ran the kit's main rules without the extra ones (`[decks] extra_rules = false`, as a release run does at over 10,000 cells): on run 018's GDS the extra latch-up deck had not ended in four hours (record 018). Run 021's top had passed a whole sign-off run too (run 022).
+- `rake_part`: **SIGNOFF PASS** (run 028, clean chain from commit `2a1f43e`): 28 checks passed with `--record` in 2,891 s, slack 42 of 42 (setup +0.595 ns, hold +0.085 ns), power 24.01 mW; the `--release` run at commit `a6aea30` (the same partition inputs) passed 30 checks with the lock and the record compared. Run 020 (commit `c0c7270`) had passed from databases built stage by stage.
+- `rake_top`: **SIGNOFF FAIL** in run 028's chain (commit `e9a1b07` for the patch stage, `2a1f43e` for the rest): `antenna` fails on `repeater_864_net` (Metal2 ratio 224.63 against 200) and `electrical` on `u_port2/tfs_data[0]` (302.1 fF against 300); slack 42 of 42, clocks 16 of 16 and the other checks listed in record 028 passed. Its last whole pass is run 023 (commit `f272dec`, with run 020's partition): SIGNOFF PASS, 30 checks in 2,272 s, setup +0.048 ns, hold +0.073 ns, `drc` on the kit's main rules without the extra ones (`[decks] extra_rules = false`, as a release run does at over 10,000 cells; on run 018's GDS the extra latch-up deck had not ended in four hours, record 018).
 
-The project's own checks on run 023's and run 020's final netlists pass
-(record 023): scan shift through all six chains, the four-state run,
-utilisation and channels, clock insertion (4.414 ns) and skew over the four
-partitions (0.571 ns against 0.7), the spread of every group of the top's
-port flops, and flat timing in both modes at slow and fast (func setup
-+0.040 ns at slow, hold +0.010 ns at fast). These runs were made stage by
-stage, with the shortcuts that records 020, 021 and 023 list. `signoff/pending`
-is empty; what is open is listed below.
+The project's own checks on run 028's final netlists (record 028): scan
+shift through all six chains, utilisation and channels, clock insertion
+(4.318 ns) and skew over the four partitions (0.498 ns against 0.7), the
+spread of every group of the top's port flops, and shift setup pass; flat
+setup at slow fails by -0.009 ns (`u_apb_core/link_rdata[9]`) and flat
+hold at fast by -0.005 ns (`u_apb_core/link_rdata[10]`, scan input).
+On run 023's and run 020's netlists every own check had passed (record
+023). `signoff/pending` is empty; what is open is listed below.
 
 ## Targets and results
 
@@ -43,11 +46,13 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
 | partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, whole run with `--record` | 020, `c0c7270` | met |
+| partition whole sign-off, clean chain | SIGNOFF PASS from one `make signoff` on a clean checkout | SIGNOFF PASS, 28 checks with `--record` (2,891 s); `--release`: SIGNOFF PASS, 30 checks, lock and record compared (2,142 s) | 028, `2a1f43e`; release run at `a6aea30` | met |
 | partition setup and hold | 10.016 ns, slack at least 0 | slack 42 of 42; setup +0.653 ns, hold +0.041 ns (sign-off's figures) | 020 | met |
 | partition electrical and clock pins | Liberty and SDC limits; clock edges 150 ps at typical; port registers within 500 ps of their mean | electrical 19 of 19, clocks 10 of 10 | 020 | met |
 | partition DRC, LVS, antennas, IR | clean; 2.0% static drop | drc 3 of 3, lvs 11 of 11, routing, antenna, ir 2 of 2 | 020 | met |
 | partition rtl against RTL | every register | rtl 7 of 7, the three finger rings compared by random runs (record 019) | 020 | met |
 | top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, whole run with `--record`, 2,272 s; `drc` without the kit's extra rules (run 022 on run 021's top: SIGNOFF PASS too) | 023, `f272dec` | met |
+| top whole sign-off, clean chain | SIGNOFF PASS from one `make signoff` on a clean checkout | SIGNOFF FAIL: `antenna` (1 net, ratio 224.63 against 200), `electrical` (1 pin, 302.1 fF against 300); slack 42 of 42, clocks 16 of 16 | 028, `e9a1b07` (patch stage), `2a1f43e` | open |
 | top setup and hold | 10.016 ns (`clk`), slack at least 0 | slack 42 of 42: setup +0.048 ns, hold +0.073 ns (sign-off's figures) | 023 | met |
 | top routing, electrical, clocks | clean, no short; Liberty and SDC limits | routing 6 of 6, electrical 19 of 19, clocks 16 of 16; 0 router violations | 023 | met |
 | top gate-level bench, IR, LVS, DRC, rtl | as sign-off judges | gatesim 8 of 8, ir 2 of 2, lvs 10 of 10, drc 3 of 3 (main rules), rtl 6 of 6, levels 1 of 1 | 023 | met |
@@ -55,6 +60,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | clock skew over the four partitions | 0.7 ns | 0.571 ns at slow, 0.262 ns at fast (flat timing) | 023 | met |
 | top port flops of one interface | within 0.3 ns of their mean | 48 groups, the widest 0.209 ns (run 018: six over, up to 0.676 ns) | 023 | met |
 | flat timing across the hierarchy | setup and hold at slow and fast, both modes | func: setup +0.040 ns at slow, hold +0.010 ns at fast; shift: setup +18.898 ns, hold +0.010 ns (kit's Liberty 0.1.4; run 021: -0.191 ns setup) | 023 | met |
+| flat timing, clean chain | setup and hold at slow and fast, both modes | func setup -0.009 ns at slow (`u_apb_core/link_rdata[9]`), hold -0.005 ns at fast in both modes (`u_apb_core/link_rdata[10]`, scan input); shift setup +20.049 ns; insertion 4.318 ns and skew 0.498 ns at slow, 2.012 and 0.264 ns at fast; every port flop group within 0.3 ns | 028 | open |
 | scan shift | every chain | partition: 4 chains of 1,585; top: 6 chains (6,340 four times, 6,961 and 86), each pattern back after exactly its length | 023 | met |
 | four-state run | no unknown control output after reset | all known over 8,000 cycles, final netlists | 023 | met |
 | utilisation and channels | partition 50 to 70%, channels at most 40 um | partition 0.614 routed; channels 40.00 and 39.90 um | 023 | met |
@@ -99,28 +105,33 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
   (11 ms, 37 s) and the overflow run two frames (20 ms, 65 s), which its
   checks of the second frame's TFCI words need. No cheap cut was found,
   and none was made.
-- One `make signoff` on a clean checkout, and release 1.0. The second
-  such chain (run 026, from commit `2c27b70`) built the partition from
-  RTL exactly as runs 024 and 025 had, and its sign-off failed `clocks`
-  on six registers that the patch had pulled onto long wires (225 ps at
-  typical against 150 ps). Stage `5_6_clock` now gives them their own
-  buffers again (commits `a0c3a8e` and `2a1f43e`, R23), and the partition
-  rebuilt from its patch signs off: SIGNOFF PASS, 28 checks, setup
-  +0.595 ns, hold +0.085 ns, slow view spread 0.506 ns (run 026). The
-  chain's top, routed against the views of the first build, passes the
-  own checks but one: skew over the four partitions 0.524 ns against 0.7,
-  insertion 4.257 ns, scan shift, four-state run, utilisation and the
-  192 port flop groups (widest 0.298 ns) pass, and flat setup at slow
-  fails by -0.056 ns on `u_tpc/input_target[13]`, which the top's patch
-  did not close. A trial sign-off run of that top had passed slack,
-  electrical, routing, clocks, gatesim, ir, drc, rtl and lvs when this
-  was written, without a verdict yet. A third chain from a clean
-  checkout of `2a1f43e` was started and had reached the partition's patch
-  when this was written; it goes on from its last finished stage.
-- The top's setup into `u_tpc/input_target` (run 026 trial top: -0.056 ns
-  at slow in flat timing and in the flow's report). The patch's repair
-  started at -0.311 ns with its margin and ended at +0.002 ns before its
-  hold repair and routing.
+- One `make signoff` on a clean checkout, and release 1.0. The third
+  chain (run 028) built the partition from RTL exactly as run 026's fixed
+  partition (same netlist and views) and signed it off, with `--record`
+  and with `--release`. Its top fails sign-off on one antenna net
+  (`repeater_864_net` at `u_tfci/input_index[0][3]`, Metal2 ratio 224.63
+  against 200, which three diode rounds of the patch did not cure) and
+  one pin's load (`u_port2/tfs_data[0]`, 302.1 fF against 300), and flat
+  timing misses setup by 0.009 ns and hold by 0.005 ns. All four come
+  from the top's patch, whose second `repair_design` stopped on RSZ-0074
+  (record 028). The next step is a scripted ECO stage on the patched top
+  for the four: the next drive strength for the overloaded pin, sizing on
+  the setup path (a buf_1 and an a221oi_1 take about 1 ns each), a delay
+  cell on the scan input, and a buffer with a larger gate in front of the
+  antenna pin (sg13g2_buf_8's 0.7254 um2 against the flop's 0.2262). The
+  top's whole sign-off, the TPC comparison and the release run follow it.
+- The top's patch inside OpenROAD's incremental global route (record
+  028): with a routed database loaded the resizer works through the
+  global router, which crashes without an incremental session and, with
+  one, fails on nets whose stored guides miss a pin (GRT-0304) and stops
+  `repair_design` (RSZ-0074). The patch prints that error and goes on.
+  Its repairs time the nets that they change with no wire (EST-0027),
+  and the 0.2 ns setup margin covers that only in part: the path into
+  `u_apb_core/link_rdata[9]` went from +0.211 ns in the patch's view to
+  -0.009 ns. The partition's ECO, patch and clock stage have the same
+  bare-pin view (EST-0027 in their logs) and sign off with their margins.
+- The top's clock trunk has no spacing rule: signal nets beside it moved
+  its arrivals by 0.10 ns when the patch routed them again (record 028).
 - The partition's clock tree is not planned in its clock stage: a long
   branch net of the despreader's gated clock stays, and the spread is
   still mended after routing (R21). Run 027 found the cause in the tree
