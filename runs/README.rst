@@ -60,15 +60,15 @@ record says otherwise. Clocks are ideal until the clock tree is built.
    028   rake_part    2a1f43e   clean chain: GDS,  +0.595   0.000    +0.085  0         0     0.617 utilisation
                                 sign-off, release
                                 (PASS)
-   028   rake_top     e9a1b07   clean chain: GDS,  -0.009   -0.009   +0.038  0         0     skew 0.498 ns
-                                sign-off (FAIL:
-                                antenna,
-                                electrical)
+   028   rake_top     17b4de8   clean chain: ECO,  +0.346   0.000    +0.072  0         0     skew 0.498 ns
+                                sign-off (PASS;
+                                before the ECO:
+                                FAIL)
    ===== ============ ========= ================== ======== ======== ======= ========= ===== ==================
 
-Run 028: the partition's figures are sign-off's; the top's are the flow's
-final report (slow setup, fast hold), with the skew from flat timing; its
-sign-off passed slack 42 of 42. Run 026: the partition's figures are sign-off's; the top's are the flow's
+Run 028: both rows are sign-off's figures, the top's after stage 5_5_eco,
+with the skew from flat timing.
+Run 026: the partition's figures are sign-off's; the top's are the flow's
 final report, with the skew from flat timing (it had no sign-off run).
 Run 027: the global route's report, with the spread from a scratch timing.
 Run 025: the flow's final report (``6_final.rpt``), and the register spread of the partition's slow view. Runs 020, 022, 023 and 024's partition: WNS and hold are sign-off's own figures; 024's top row is its global route's, with detailed routing's violations (``setup_slack_ns``,

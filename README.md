@@ -18,22 +18,24 @@ Both levels have had a **SIGNOFF PASS**, each from its own whole run on
 databases built stage by stage (partition run 020, top run 023), and every
 own check passed on them. From a clean checkout, the third chain of `make
 signoff` (run 028) signs off the partition, in a `--record` run and in a
-`--release` run, but not the top: its sign-off fails `antenna` (one net)
-and `electrical` (one pin), and flat timing misses setup by 0.009 ns and
-hold by 0.005 ns. Release 1.0 has not been cut. The RTL was frozen at
+`--release` run, and the top after a new ECO stage (`5_5_eco`) in a
+`--record` run; flat hold at fast misses by 0.004 ns, and the chain ran
+across two sessions with its top's patch and ECO changed while it ran.
+Release 1.0 has not been cut. The RTL was frozen at
 commit `43f3d31` and changed after that for the failures of the top's
 sign-off run 012 (listed with their reasons in the specification's section
 on the freeze, reviewed as R9 to R11 in doc/design_review.rst).
 
 - `rake_part`: **SIGNOFF PASS** (run 028, clean chain from commit `2a1f43e`): 28 checks passed with `--record` in 2,891 s, slack 42 of 42 (setup +0.595 ns, hold +0.085 ns), power 24.01 mW; the `--release` run at commit `a6aea30` (the same partition inputs) passed 30 checks with the lock and the record compared. Run 020 (commit `c0c7270`) had passed from databases built stage by stage.
-- `rake_top`: **SIGNOFF FAIL** in run 028's chain (commit `e9a1b07` for the patch stage, `2a1f43e` for the rest): `antenna` fails on `repeater_864_net` (Metal2 ratio 224.63 against 200) and `electrical` on `u_port2/tfs_data[0]` (302.1 fF against 300); slack 42 of 42, clocks 16 of 16 and the other checks listed in record 028 passed. Its last whole pass is run 023 (commit `f272dec`, with run 020's partition): SIGNOFF PASS, 30 checks in 2,272 s, setup +0.048 ns, hold +0.073 ns, `drc` on the kit's main rules without the extra ones (`[decks] extra_rules = false`, as a release run does at over 10,000 cells; on run 018's GDS the extra latch-up deck had not ended in four hours, record 018).
+- `rake_top`: **SIGNOFF PASS** in run 028's chain after stage `5_5_eco` (commit `17b4de8`; `2a1f43e` before the patch): 30 checks with `--record`, setup +0.346 ns, hold +0.072 ns, power 105.68 mW. Before the ECO the same top failed `antenna` (one net, 224.63 against 200) and `electrical` (one pin, 302.1 fF against 300). Its last whole pass is run 023 (commit `f272dec`, with run 020's partition): SIGNOFF PASS, 30 checks in 2,272 s, setup +0.048 ns, hold +0.073 ns, `drc` on the kit's main rules without the extra ones (`[decks] extra_rules = false`, as a release run does at over 10,000 cells; on run 018's GDS the extra latch-up deck had not ended in four hours, record 018).
 
 The project's own checks on run 028's final netlists (record 028): scan
 shift through all six chains, utilisation and channels, clock insertion
 (4.318 ns) and skew over the four partitions (0.498 ns against 0.7), the
-spread of every group of the top's port flops, and shift setup pass; flat
-setup at slow fails by -0.009 ns (`u_apb_core/link_rdata[9]`) and flat
-hold at fast by -0.005 ns (`u_apb_core/link_rdata[10]`, scan input).
+spread of every group of the top's port flops, and flat setup (+0.232 ns
+after the ECO) pass; flat hold at fast fails by -0.004 ns in both modes
+(`u_apb_core/link_rdata[10]`, scan input). The TPC comparison passed on
+the netlists before the ECO (256 words identical).
 On run 023's and run 020's netlists every own check had passed (record
 023). `signoff/pending` is empty; what is open is listed below.
 
@@ -52,7 +54,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | partition DRC, LVS, antennas, IR | clean; 2.0% static drop | drc 3 of 3, lvs 11 of 11, routing, antenna, ir 2 of 2 | 020 | met |
 | partition rtl against RTL | every register | rtl 7 of 7, the three finger rings compared by random runs (record 019) | 020 | met |
 | top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, whole run with `--record`, 2,272 s; `drc` without the kit's extra rules (run 022 on run 021's top: SIGNOFF PASS too) | 023, `f272dec` | met |
-| top whole sign-off, clean chain | SIGNOFF PASS from one `make signoff` on a clean checkout | SIGNOFF FAIL: `antenna` (1 net, ratio 224.63 against 200), `electrical` (1 pin, 302.1 fF against 300); slack 42 of 42, clocks 16 of 16 | 028, `e9a1b07` (patch stage), `2a1f43e` | open |
+| top whole sign-off, clean chain | SIGNOFF PASS from one `make signoff` on a clean checkout | SIGNOFF PASS after stage `5_5_eco`, 30 checks with `--record`, setup +0.346 ns, hold +0.072 ns (before it: FAIL on `antenna` and `electrical`); the chain ran across two sessions and its last stages were changed while it ran | 028, `17b4de8` | open (not one uninterrupted run, no release run) |
 | top setup and hold | 10.016 ns (`clk`), slack at least 0 | slack 42 of 42: setup +0.048 ns, hold +0.073 ns (sign-off's figures) | 023 | met |
 | top routing, electrical, clocks | clean, no short; Liberty and SDC limits | routing 6 of 6, electrical 19 of 19, clocks 16 of 16; 0 router violations | 023 | met |
 | top gate-level bench, IR, LVS, DRC, rtl | as sign-off judges | gatesim 8 of 8, ir 2 of 2, lvs 10 of 10, drc 3 of 3 (main rules), rtl 6 of 6, levels 1 of 1 | 023 | met |
@@ -60,7 +62,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | clock skew over the four partitions | 0.7 ns | 0.571 ns at slow, 0.262 ns at fast (flat timing) | 023 | met |
 | top port flops of one interface | within 0.3 ns of their mean | 48 groups, the widest 0.209 ns (run 018: six over, up to 0.676 ns) | 023 | met |
 | flat timing across the hierarchy | setup and hold at slow and fast, both modes | func: setup +0.040 ns at slow, hold +0.010 ns at fast; shift: setup +18.898 ns, hold +0.010 ns (kit's Liberty 0.1.4; run 021: -0.191 ns setup) | 023 | met |
-| flat timing, clean chain | setup and hold at slow and fast, both modes | func setup -0.009 ns at slow (`u_apb_core/link_rdata[9]`), hold -0.005 ns at fast in both modes (`u_apb_core/link_rdata[10]`, scan input); shift setup +20.049 ns; insertion 4.318 ns and skew 0.498 ns at slow, 2.012 and 0.264 ns at fast; every port flop group within 0.3 ns | 028 | open |
+| flat timing, clean chain | setup and hold at slow and fast, both modes | after the ECO: func setup +0.232 ns at slow, hold -0.004 ns at fast in both modes (`u_apb_core/link_rdata[10]`, scan input); before it, setup -0.009 ns; shift setup +20.049 ns; insertion 4.318 ns and skew 0.498 ns at slow, 2.012 and 0.264 ns at fast; every port flop group within 0.3 ns | 028 | open |
 | scan shift | every chain | partition: 4 chains of 1,585; top: 6 chains (6,340 four times, 6,961 and 86), each pattern back after exactly its length | 023 | met |
 | four-state run | no unknown control output after reset | all known over 8,000 cycles, final netlists | 023 | met |
 | utilisation and channels | partition 50 to 70%, channels at most 40 um | partition 0.614 routed; channels 40.00 and 39.90 um | 023 | met |
@@ -105,21 +107,16 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
   (11 ms, 37 s) and the overflow run two frames (20 ms, 65 s), which its
   checks of the second frame's TFCI words need. No cheap cut was found,
   and none was made.
-- One `make signoff` on a clean checkout, and release 1.0. The third
-  chain (run 028) built the partition from RTL exactly as run 026's fixed
-  partition (same netlist and views) and signed it off, with `--record`
-  and with `--release`. Its top fails sign-off on one antenna net
-  (`repeater_864_net` at `u_tfci/input_index[0][3]`, Metal2 ratio 224.63
-  against 200, which three diode rounds of the patch did not cure) and
-  one pin's load (`u_port2/tfs_data[0]`, 302.1 fF against 300), and flat
-  timing misses setup by 0.009 ns and hold by 0.005 ns. All four come
-  from the top's patch, whose second `repair_design` stopped on RSZ-0074
-  (record 028). The next step is a scripted ECO stage on the patched top
-  for the four: the next drive strength for the overloaded pin, sizing on
-  the setup path (a buf_1 and an a221oi_1 take about 1 ns each), a delay
-  cell on the scan input, and a buffer with a larger gate in front of the
-  antenna pin (sg13g2_buf_8's 0.7254 um2 against the flop's 0.2262). The
-  top's whole sign-off, the TPC comparison and the release run follow it.
+- One uninterrupted `make signoff` on a clean checkout, and release 1.0.
+  The third chain (run 028) signed off the partition (`--record` and
+  `--release`) and, after the new stage `5_5_eco`, the top (`--record`),
+  but it ran across two sessions, the top's patch and ECO stages were
+  changed while it ran, and the ECO was run by hand before `make` took it
+  as built. Flat hold at fast still misses by 0.004 ns on
+  `u_apb_core/link_rdata[10]`'s scan input, which the ECO's hold rule
+  (the flow's view, partitions as timing views) does not see. The TPC
+  comparison ran on the netlists before the ECO, and the hand-off views
+  of this chain were built before it too. No release run of the top.
 - The top's patch inside OpenROAD's incremental global route (record
   028): with a routed database loaded the resizer works through the
   global router, which crashes without an incremental session and, with
