@@ -20,7 +20,7 @@ own check passed on them. From a clean checkout, the third chain of `make
 signoff` (run 028) signs off the partition, in a `--record` run and in a
 `--release` run, and the top after a new ECO stage (`5_5_eco`) in a
 `--record` run; flat hold at fast misses by 0.004 ns, and the chain ran
-across two sessions with its top's patch and ECO changed while it ran.
+in two parts, with a stop between them with its top's patch and ECO changed while it ran.
 Release 1.0 has not been cut. The RTL was frozen at
 commit `43f3d31` and changed after that for the failures of the top's
 sign-off run 012 (listed with their reasons in the specification's section
@@ -54,7 +54,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | partition DRC, LVS, antennas, IR | clean; 2.0% static drop | drc 3 of 3, lvs 11 of 11, routing, antenna, ir 2 of 2 | 020 | met |
 | partition rtl against RTL | every register | rtl 7 of 7, the three finger rings compared by random runs (record 019) | 020 | met |
 | top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, whole run with `--record`, 2,272 s; `drc` without the kit's extra rules (run 022 on run 021's top: SIGNOFF PASS too) | 023, `f272dec` | met |
-| top whole sign-off, clean chain | SIGNOFF PASS from one `make signoff` on a clean checkout | SIGNOFF PASS after stage `5_5_eco`, 30 checks with `--record`, setup +0.346 ns, hold +0.072 ns (before it: FAIL on `antenna` and `electrical`); the chain ran across two sessions and its last stages were changed while it ran | 028, `17b4de8` | open (not one uninterrupted run, no release run) |
+| top whole sign-off, clean chain | SIGNOFF PASS from one `make signoff` on a clean checkout | SIGNOFF PASS after stage `5_5_eco`, 30 checks with `--record`, setup +0.346 ns, hold +0.072 ns (before it: FAIL on `antenna` and `electrical`); the chain ran in two parts, with a stop between them and its last stages were changed while it ran | 028, `17b4de8` | open (not one uninterrupted run, no release run) |
 | top setup and hold | 10.016 ns (`clk`), slack at least 0 | slack 42 of 42: setup +0.048 ns, hold +0.073 ns (sign-off's figures) | 023 | met |
 | top routing, electrical, clocks | clean, no short; Liberty and SDC limits | routing 6 of 6, electrical 19 of 19, clocks 16 of 16; 0 router violations | 023 | met |
 | top gate-level bench, IR, LVS, DRC, rtl | as sign-off judges | gatesim 8 of 8, ir 2 of 2, lvs 10 of 10, drc 3 of 3 (main rules), rtl 6 of 6, levels 1 of 1 | 023 | met |
@@ -110,7 +110,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 - One uninterrupted `make signoff` on a clean checkout, and release 1.0.
   The third chain (run 028) signed off the partition (`--record` and
   `--release`) and, after the new stage `5_5_eco`, the top (`--record`),
-  but it ran across two sessions, the top's patch and ECO stages were
+  but it ran in two parts, with a stop between them, the top's patch and ECO stages were
   changed while it ran, and the ECO was run by hand before `make` took it
   as built. Flat hold at fast still misses by 0.004 ns on
   `u_apb_core/link_rdata[10]`'s scan input, which the ECO's hold rule
