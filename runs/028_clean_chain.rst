@@ -307,6 +307,6 @@ What was not done
 * The TPC comparison on the netlist after the ECO; the hand-off views of
   this chain were built before the ECO and were not built again.
 * No release run of the top; the partition's release run passed.
-* The chain was not one uninterrupted ``make signoff``: it ran across two
-  sessions, its top's patch was changed while it ran, and the ECO stage
+* The chain was not one uninterrupted ``make signoff``: it ran in two parts,
+  with a stop between them, its top's patch was changed while it ran, and the ECO stage
   was run by hand before ``make`` took it as built.
