@@ -25,12 +25,19 @@ read_corner_spefs build/flow/rake_top/5_5_eco
 # 028), so the margin is that of the patch's view. Hold: every endpoint under eco_hold_margin at
 # fast whose setup slack exceeds eco_hold_setup gets one delay cell in front of it; flat timing
 # reads the partitions' clocks, and the flow's view, with their timing views, read 0.043 ns more on
-# link_rdata[10]. Loads: a driver over its pin's limit takes the next drive strength. Antennas: a
+# link_rdata[10]. A path from an input port to a clk register takes the larger eco_port_hold_margin
+# (pclk has no partition registers, so its ports read the same in both views): the port budgets
+# are measured from the mean clock arrival over the registers, which in the flow's view counts the
+# top's registers alone (run 028 at fast: 1.900 ns) and in flat timing the partitions' registers too
+# (1.755 ns), so flat timing starts such a path 0.145 ns earlier and reads that much less hold
+# (u_apb_core/link_rdata[10] from scan_in[4]: -0.004 ns flat after the first ECO, not under 0.06 ns
+# in the flow's view). Loads: a driver over its pin's limit takes the next drive strength. Antennas: a
 # gate pin that breaks the rule gets a buffer in front of it whose larger gate carries the wire
 # (sg13g2_buf_8: 0.7254 um2 of gate against 0.2262 on a flop's data input).
 set eco_setup_margin 0.2
 set eco_slow_stage 0.4
 set eco_hold_margin 0.06
+set eco_port_hold_margin [expr {$eco_hold_margin + 0.15}]
 set eco_hold_setup 1.0
 set eco_delay_cell sg13g2_dlygate4sd3_1
 set eco_antenna_buffer sg13g2_buf_8
@@ -108,25 +115,36 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# The endpoints under a hold margin, as the timer's end report lists them, in the path groups named.
+proc hold_endpoints {report margin groups args} {
+  report_checks -path_delay min {*}$args -slack_max $margin -group_path_count 100 -endpoint_path_count 1 \
+    -format end -digits 3 > $report
+  set found {}
+  set group ""
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^min_delay/hold group (\S+)} $line -> group]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+\((\S+)\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> name master required actual slack]} {
+      if {$master ni {input output} && ($groups eq "all" || $group in $groups)} {
+        lappend found $name $slack
+      }
+    }
+  }
+  close $channel
+  return $found
+}
+puts [format "eco: mean clock arrival over the top's registers at fast %.3f ns" [mean_clock_arrival clk fast]]
 set delays {}
-set report build/flow/rake_top/5_5_eco_hold.rpt
-report_checks -path_delay min -slack_max $eco_hold_margin -group_path_count 100 -endpoint_path_count 1 \
-  -format end -digits 3 > $report
-set channel [open $report]
-foreach line [split [read $channel] \n] {
-  if {![regexp {^(\S+)\s+\((\S+)\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> name master required actual slack]} {
-    continue
-  }
-  if {$master in {input output}} {
-    continue
-  }
+foreach {name slack} [concat [hold_endpoints build/flow/rake_top/5_5_eco_hold.rpt $eco_hold_margin all] \
+    [hold_endpoints build/flow/rake_top/5_5_eco_port_hold.rpt $eco_port_hold_margin clk -from [all_inputs -no_clocks]]] {
   set setup [get_property [get_pins $name] slack_max]
   puts [format "eco: hold %.3f ns at %s, setup %.3f ns" $slack $name $setup]
   if {$setup > $eco_hold_setup && $name ni $delays} {
     lappend delays $name
   }
 }
-close $channel
 
 proc antenna_pins {report} {
   check_antennas -report_file $report
