@@ -11,14 +11,15 @@ pair, ``VDD`` and ``VSS``. Ports and registers are specified in
 :doc:`floorplan`.
 
 Each figure below names the run that produced it (records in
-``runs/``). The current state is the partition of run 020 and the top of
-run 023, each with a SIGNOFF PASS from its own whole run, and every own
-check passing on them; the README gives the verdicts. It was built stage
-by stage, not by one ``make signoff`` on a clean checkout, and release 1.0
-has not been cut. Figures from runs 017 and 018 are of the state before
-it: pins, outline and scan chains did not change between them, and the
-partition's timing views changed with run 020's patch. A figure that
-misses its limit or has not been measured on this state is marked open.
+``runs/``). The current state is the partition of run 028 and the top of
+run 029: ``make signoff`` from a clean checkout built both levels (run
+028), and run 029 ran its top's last stages again from the patch on, at
+commit ``d2209d6``. Each level has a SIGNOFF PASS from its own whole run,
+and every own check passes on them; the README gives the verdicts and
+the state of release 1.0. Figures from runs 018 to 023 are of earlier
+states: pins, outline and scan chains did not change since run 018. A
+figure that misses its limit or has not been measured on this state is
+marked open.
 
 Outline
 -------
@@ -257,47 +258,47 @@ partitions, both measured from the ``clk`` pin by the project's flat timing chec
      - state
    * - insertion over the partitions' registers, slow
      - 5.1 ns
-     - 4.414 ns
-     - 023
+     - 4.318 ns
+     - 029
      - met
    * - skew over the partitions' registers, slow
      - 0.7 ns
-     - 0.571 ns (25,360 registers, arrivals 3.596 to 4.167 ns)
-     - 023
+     - 0.498 ns (25,360 registers, arrivals 3.574 to 4.072 ns)
+     - 029
      - met
    * - insertion and skew, fast
      - 5.1 ns, 0.7 ns
-     - 1.984 ns and 0.262 ns
-     - 023
+     - 2.012 ns and 0.264 ns
+     - 029
      - met
    * - insertion and skew at the top's clock stage, slow (placement
        estimates)
      - 5.1 ns, 0.7 ns
-     - 4.187 ns and 0.515 ns
-     - 021
+     - 4.112 ns and 0.507 ns
+     - 028
      - estimate
    * - top registers against the partitions' mean arrival at the clock
        stage
      - none
-     - -0.176 to +0.136 ns at slow, -0.079 to +0.064 ns at fast
-     - 021
+     - -0.193 to +0.169 ns at slow, -0.102 to +0.069 ns at fast
+     - 028
      - estimate
    * - register clock pins of one partition behind its ``clk`` pin, slow
        (views)
      - none
-     - 2.376 to 2.919 ns, mean 2.572 ns
-     - 020
+     - 2.299 to 2.805 ns, mean 2.527 ns
+     - 028
      - final partition
    * - top port flops of one interface against their mean, slow
      - 0.3 ns
-     - 48 groups, the widest 0.209 ns
-     - 023
+     - 48 groups, the widest 0.274 ns
+     - 029
      - met
 
 These are the figures of the current routed state (the partition of run
-020 and the top of run 023, whose clock tree is run 021's), read by flat
+028 and the top of run 029, whose clock tree is run 028's), read by flat
 timing with the kit's Liberty revision 0.1.4. The tree's estimates at the
-clock stage are run 021's.
+clock stage are run 028's (``build/flow/rake_top/4_cts.rpt``).
 
 Port budgets
 ------------
@@ -490,25 +491,25 @@ location after global placement.
      - clk
      - chain ``i`` of ``u_part0``, ``u_part1``, ``u_part2`` and
        ``u_part3``, in that order
-     - 6,340 flops each (4 x 1,585, run 018)
+     - 6,340 flops each (4 x 1,585, run 029)
    * - 4
      - ``scan_in[4]`` to ``scan_out[4]``
      - clk
      - the top's flops on ``clk``, once round the bands
-     - 6,961 flops (run 018)
+     - 6,961 flops (run 029)
    * - 5
      - ``scan_in[5]`` to ``scan_out[5]``
      - pclk
      - the APB side's flops
-     - 86 flops (run 018)
+     - 86 flops (run 029)
 
-Run 018 traced 32,407 flops on the six chains of the routed netlists, none
+Run 029 traced 32,407 flops on the six chains of the routed netlists, none
 without scan (``make check-scan-top``). Run 012 had 32,167; the registers
 added to the top after the freeze make the difference.
 
 Shifting needs ``scan_en`` and ``test_mode`` at 1, ``rst_n`` and
 ``presetn`` at 1, and both clocks at 25 MHz. At 40 ns the longest chain of
-run 018 (6,961 flops) takes 278.44 us to load.
+run 029 (6,961 flops) takes 278.44 us to load.
 
 .. list-table:: Scan shift results (``make check-scan-part``, ``check-scan-top``)
    :header-rows: 1
@@ -518,14 +519,14 @@ run 018 (6,961 flops) takes 278.44 us to load.
      - result
      - run
      - state
-   * - routed partition of run 020
+   * - routed partition of run 028
      - 4 chains, each pattern back after exactly 1,585 cycles
-     - 023
+     - 029
      - met
-   * - routed top of run 023 with that partition
+   * - routed top of run 029 with that partition
      - 6 chains, each pattern back after exactly its length (6,340 four
        times, 6,961 and 86 cycles), 7,009 bits checked a chain
-     - 023
+     - 029
      - met
 
 Note that only ``func`` and ``shift`` are constrained. Capture with
@@ -568,14 +569,14 @@ The millivolt figures are the shares of 1.20 V.
    * - rake_part
      - 2.0%
      - 24 mV
-     - pass: 0.053% (0.64 mV) on ``VDD``, 0.050% on ``VSS``
-     - 020
+     - pass: 0.076% on ``VDD``, 0.078% (0.94 mV) on ``VSS``
+     - 028
    * - rake_top
      - 1.0%
      - 12 mV
-     - pass: 0.076% on ``VDD``, 0.188% (2.26 mV) on ``VSS``, with the
-       partition of run 020
-     - 023
+     - pass: 0.077% on ``VDD``, 0.162% (1.94 mV) on ``VSS``, with the
+       partition of run 028
+     - 029
    * - block
      - 3.0%
      - 36 mV
@@ -592,8 +593,8 @@ block's budget.
    ============== ========== ================= =====
    level          power      current at 1.20 V run
    ============== ========== ================= =====
-   one partition  23.80 mW   19.8 mA           020
-   whole block    104.77 mW  87.3 mA           023
+   one partition  24.01 mW   20.0 mA           028
+   whole block    105.68 mW  88.1 mA           029
    ============== ========== ================= =====
 
 The currents are power over 1.20 V. Both powers are estimates, because the
@@ -614,16 +615,14 @@ that lists each file:
 * SDC for ``func`` and ``shift``.
 
 The same is written for ``rake_part``, and the sky130 netlists and their
-cell table come with them. On copies of the final databases of runs 020
-(partition) and 023 (top) the target wrote 27 files in about ten minutes
-and read them back: the LEF and Liberty files load in OpenROAD and
-OpenSTA, the GDS files stream in KLayout, and the IHP and sky130 netlists
-link (``PASS handoff: build/handoff reads back``; manifest of commit
-``d722e50`` with these notes being edited). The timing views of that
-folder were written with the kit's Liberty revision 0.1.4, those that the
-top's flow read with revision 0.1.3 (run 020). That folder is not a
-release: the state was built stage by stage, and release 1.0 has not been
-cut.
+cell table come with them. In the chain of run 029 (``make signoff`` at
+commit ``d2209d6``, on the final databases of the partition of run 028
+and the top of run 029) the target wrote 27 files and read them back: the
+LEF and Liberty files load in OpenROAD and OpenSTA, the GDS files stream
+in KLayout, and the IHP and sky130 netlists link (``handoff_manifest:
+build/handoff/MANIFEST.tsv, 27 files, commit d2209d6...``). Every timing
+view of this state, and every one that the top's flow read, was written
+with the kit's Liberty revision 0.1.4.
 
 The pin orders are generated into ``doc/pins/rake_top.txt`` and
 ``doc/pins/rake_part.txt``, with each pin's edge, layer and centre and the
@@ -660,11 +659,9 @@ abstract models:
   from the partition's extraction, one corner a session. Paths inside
   the partitions are not in the top's slack, and only our flat timing
   across both netlists and their SPEF files times the whole.
-* The top of runs 021 and 023 keeps run 018's placement, made with views
-  written from run 017's placed partition (ideal clocks inside it). Its
-  clock stage ran on views of run 020's build C, and its sign-off read
-  the final partition's views (build D), which moved every port arc of
-  the slow view by 8.7 ps (record 021).
+* The top of runs 028 and 029 was placed, clocked and routed with the
+  views of the final partition of run 028, the views that its sign-off
+  read too.
 * Power and IR drop are computed at the typical corner and are estimates,
   as above.
 * The sky130 reference synthesis uses an SRAM with a typical view only
@@ -677,13 +674,11 @@ Open items
 No figure of the current state misses its limit, and ``signoff/pending``
 is empty. What is open:
 
-* The state was built stage by stage (records 020, 021 and 023); one
-  ``make signoff`` on a clean checkout has not ended on it, and release
-  1.0 has not been cut.
-* The partition of run 020 and the top's stages before its patch were
-  built with the flow platform's Liberty revision 0.1.3; the flow now
-  reads the kit's revision 0.1.4 (R20 in :doc:`design_review`).
-* Flat hold at fast has +0.010 ns at the partitions' SRAM data inputs
-  (run 023).
+* The top's last stages of run 029 (ECO, final stage, GDS) ran in run
+  028's checkout after its patch; the state has not yet come out of one
+  uninterrupted ``make signoff`` on a clean checkout, and release 1.0
+  rests on that run (README).
+* Flat hold at fast leaves +0.053 ns (run 029), the least margin of the
+  state.
 * The top's ``drc`` runs the kit's main rules, not its extra ones (run
   022).

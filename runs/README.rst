@@ -64,8 +64,12 @@ record says otherwise. Clocks are ideal until the clock tree is built.
                                 sign-off (PASS;
                                 before the ECO:
                                 FAIL)
+   029   rake_top     d2209d6   ECO again, GDS,    +0.342   0.000    +0.072  0         0     skew 0.498 ns
+                                sign-off, release
+                                (PASS)
    ===== ============ ========= ================== ======== ======== ======= ========= ===== ==================
 
+Run 029: sign-off's figures, with the skew from flat timing.
 Run 028: both rows are sign-off's figures, the top's after stage 5_5_eco,
 with the skew from flat timing.
 Run 026: the partition's figures are sign-off's; the top's are the flow's
@@ -115,3 +119,4 @@ violations; sign-off's drc passed on the top's GDS of both runs (record
 * :doc:`026_clean_chain`
 * :doc:`027_clock_stage_trial`
 * :doc:`028_clean_chain`
+* :doc:`029_eco_port_hold`

@@ -8,36 +8,35 @@ identical hardened partitions (`rake_part`, four users each) under a top
 (`rake_top`), with 20 SRAM macros, and it is kept synthesisable on sky130hd
 as the reference.
 
-<img src="runs/pictures/rake_top_final_028.png" alt="Routed top" width="320">
+<img src="runs/pictures/rake_top_final_029.png" alt="Routed top" width="320">
 
-The routed top of run 028: the four partitions (grey), the TFCI and TPC
+The routed top of run 029: the four partitions (grey), the TFCI and TPC
 units in the north band, the sample and symbol ports' units in the west and
 east bands, and the APB side and registers in the south band.
 
-Both levels have had a **SIGNOFF PASS**, each from its own whole run on
-databases built stage by stage (partition run 020, top run 023), and every
-own check passed on them. From a clean checkout, the third chain of `make
-signoff` (run 028) signs off the partition, in a `--record` run and in a
-`--release` run, and the top after a new ECO stage (`5_5_eco`) in a
-`--record` run; flat hold at fast misses by 0.004 ns, and the chain ran
-in two parts, with a stop between them with its top's patch and ECO changed while it ran.
-Release 1.0 has not been cut. The RTL was frozen at
-commit `43f3d31` and changed after that for the failures of the top's
-sign-off run 012 (listed with their reasons in the specification's section
-on the freeze, reviewed as R9 to R11 in doc/design_review.rst).
+Both levels sign off: the partition of run 028 and the top of run 029,
+each in a whole run with `--record`, and every own check passes on them,
+flat timing in both modes at slow and fast included. Run 028 was the
+third chain of `make signoff` from a clean checkout; run 029 ran its
+top's last stages again (ECO, final stage, GDS, sign-off, own checks, TPC
+comparison and hand-off views) in the same checkout at commit `d2209d6`,
+after the ECO's hold rule was changed for paths from input ports. The
+state has therefore not come out of one uninterrupted `make signoff`, and
+release 1.0 has not been cut (see Open). The RTL was frozen at commit
+`43f3d31` and changed after that for the failures of the top's sign-off
+run 012 (listed with their reasons in the specification's section on the
+freeze, reviewed as R9 to R11 in doc/design_review.rst).
 
-- `rake_part`: **SIGNOFF PASS** (run 028, clean chain from commit `2a1f43e`): 28 checks passed with `--record` in 2,891 s, slack 42 of 42 (setup +0.595 ns, hold +0.085 ns), power 24.01 mW; the `--release` run at commit `a6aea30` (the same partition inputs) passed 30 checks with the lock and the record compared. Run 020 (commit `c0c7270`) had passed from databases built stage by stage.
-- `rake_top`: **SIGNOFF PASS** in run 028's chain after stage `5_5_eco` (commit `17b4de8`; `2a1f43e` before the patch): 30 checks with `--record`, setup +0.346 ns, hold +0.072 ns, power 105.68 mW. Before the ECO the same top failed `antenna` (one net, 224.63 against 200) and `electrical` (one pin, 302.1 fF against 300). Its last whole pass is run 023 (commit `f272dec`, with run 020's partition): SIGNOFF PASS, 30 checks in 2,272 s, setup +0.048 ns, hold +0.073 ns, `drc` on the kit's main rules without the extra ones (`[decks] extra_rules = false`, as a release run does at over 10,000 cells; on run 018's GDS the extra latch-up deck had not ended in four hours, record 018).
+- `rake_part`: **SIGNOFF PASS** (run 028, clean chain from commit `2a1f43e`): 28 checks passed with `--record` in 2,891 s, slack 42 of 42 (setup +0.595 ns, hold +0.085 ns), power 24.01 mW; the `--release` run at commit `a6aea30` (the same partition inputs) passed 30 checks with the lock and the record compared.
+- `rake_top`: **SIGNOFF PASS** (run 029, commit `d2209d6`: run 028's patched top through the changed ECO stage): 30 checks with `--record` in 2,967 s, slack 42 of 42 (setup +0.342 ns, hold +0.072 ns), power 105.68 mW; the `--release` run after it, in the same checkout, passed 31 checks with the lock and the record compared; `drc` on the kit's main rules without the extra ones (`[decks] extra_rules = false`, as a release run does at over 10,000 cells; on run 018's GDS the extra latch-up deck had not ended in four hours, record 018).
 
-The project's own checks on run 028's final netlists (record 028): scan
-shift through all six chains, utilisation and channels, clock insertion
-(4.318 ns) and skew over the four partitions (0.498 ns against 0.7), the
-spread of every group of the top's port flops, and flat setup (+0.232 ns
-after the ECO) pass; flat hold at fast fails by -0.004 ns in both modes
-(`u_apb_core/link_rdata[10]`, scan input). The TPC comparison passed on
-the netlists before the ECO (256 words identical).
-On run 023's and run 020's netlists every own check had passed (record
-023). `signoff/pending` is empty; what is open is listed below.
+The project's own checks on the final netlists of runs 028 and 029
+(record 029): scan shift through all six chains, the four-state run,
+utilisation (0.617) and channels, clock insertion (4.318 ns) and skew
+over the four partitions (0.498 ns against 0.7), the spread of every group
+of the top's port flops (the widest 0.274 ns), and flat timing: func setup
++0.227 ns at slow, hold +0.053 ns at fast in both modes.
+`signoff/pending` is empty; what is open is listed below.
 
 ## Targets and results
 
@@ -54,7 +53,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | partition DRC, LVS, antennas, IR | clean; 2.0% static drop | drc 3 of 3, lvs 11 of 11, routing, antenna, ir 2 of 2 | 020 | met |
 | partition rtl against RTL | every register | rtl 7 of 7, the three finger rings compared by random runs (record 019) | 020 | met |
 | top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, whole run with `--record`, 2,272 s; `drc` without the kit's extra rules (run 022 on run 021's top: SIGNOFF PASS too) | 023, `f272dec` | met |
-| top whole sign-off, clean chain | SIGNOFF PASS from one `make signoff` on a clean checkout | SIGNOFF PASS after stage `5_5_eco`, 30 checks with `--record`, setup +0.346 ns, hold +0.072 ns (before it: FAIL on `antenna` and `electrical`); the chain ran in two parts, with a stop between them and its last stages were changed while it ran | 028, `17b4de8` | open (not one uninterrupted run, no release run) |
+| top whole sign-off, clean chain | SIGNOFF PASS from one `make signoff` on a clean checkout | SIGNOFF PASS, 30 checks with `--record`, setup +0.342 ns, hold +0.072 ns, on run 028's chain with its ECO stage and what follows run again at `d2209d6`; `--release`: SIGNOFF PASS, 31 checks, lock and record compared (run 028 after its first ECO: SIGNOFF PASS, setup +0.346 ns; before it: FAIL on `antenna` and `electrical`) | 029, `d2209d6` | open (not one uninterrupted run) |
 | top setup and hold | 10.016 ns (`clk`), slack at least 0 | slack 42 of 42: setup +0.048 ns, hold +0.073 ns (sign-off's figures) | 023 | met |
 | top routing, electrical, clocks | clean, no short; Liberty and SDC limits | routing 6 of 6, electrical 19 of 19, clocks 16 of 16; 0 router violations | 023 | met |
 | top gate-level bench, IR, LVS, DRC, rtl | as sign-off judges | gatesim 8 of 8, ir 2 of 2, lvs 10 of 10, drc 3 of 3 (main rules), rtl 6 of 6, levels 1 of 1 | 023 | met |
@@ -62,7 +61,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | clock skew over the four partitions | 0.7 ns | 0.571 ns at slow, 0.262 ns at fast (flat timing) | 023 | met |
 | top port flops of one interface | within 0.3 ns of their mean | 48 groups, the widest 0.209 ns (run 018: six over, up to 0.676 ns) | 023 | met |
 | flat timing across the hierarchy | setup and hold at slow and fast, both modes | func: setup +0.040 ns at slow, hold +0.010 ns at fast; shift: setup +18.898 ns, hold +0.010 ns (kit's Liberty 0.1.4; run 021: -0.191 ns setup) | 023 | met |
-| flat timing, clean chain | setup and hold at slow and fast, both modes | after the ECO: func setup +0.232 ns at slow, hold -0.004 ns at fast in both modes (`u_apb_core/link_rdata[10]`, scan input); before it, setup -0.009 ns; shift setup +20.049 ns; insertion 4.318 ns and skew 0.498 ns at slow, 2.012 and 0.264 ns at fast; every port flop group within 0.3 ns | 028 | open |
+| flat timing, clean chain | setup and hold at slow and fast, both modes | func: setup +0.227 ns at slow, hold +0.053 ns at fast; shift: setup +20.049 ns at slow, hold +0.053 ns at fast; insertion 4.318 ns and skew 0.498 ns at slow, 2.012 and 0.264 ns at fast; every port flop group within 0.3 ns (the widest 0.274 ns). Run 028 after its first ECO: hold -0.004 ns at fast (`u_apb_core/link_rdata[10]`, from `scan_in[4]`) | 029, `d2209d6` | met |
 | scan shift | every chain | partition: 4 chains of 1,585; top: 6 chains (6,340 four times, 6,961 and 86), each pattern back after exactly its length | 023 | met |
 | four-state run | no unknown control output after reset | all known over 8,000 cycles, final netlists | 023 | met |
 | utilisation and channels | partition 50 to 70%, channels at most 40 um | partition 0.614 routed; channels 40.00 and 39.90 um | 023 | met |
@@ -71,35 +70,37 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | bench runs | at most 12, under 40 s together | 4 runs; 101 s (partition run 020), 97 s (top run 022), sign-off's notes, under load; a note, not a failed check | 020, 022 | open |
 | coverage | lines and branches 90% | coverage 3 of 3 | 020 | met |
 | mutants | 85% of 30, 70% of 20 | mutants 2 of 2 at both levels | 020, 023 | met |
-| sky130 reference | same RTL, macros and clock-gate cell | checks pass: 120 clock gates on sdlclkp (each with its enable logic), 68 sky130 SRAM macros against 20 IHP, 32,407 flops on IHP; 135,768 sky130 cells against 161,029 IHP cells without counted-out buffers (synthesised IHP netlists) | 018, `ea24a20` | met |
-| IHP against sky130 TPC stream | identical over one slot | 256 TPC words identical, cycles 48,963 to 1,084,400, on run 020's and run 023's routed netlists | 023 | met |
+| sky130 reference | same RTL, macros and clock-gate cell | checks pass: 120 clock gates on sdlclkp (each with its enable logic), 68 sky130 SRAM macros against 20 IHP, 32,407 flops on IHP; 135,768 sky130 cells against 161,029 IHP cells without counted-out buffers (IHP synthesis netlists of the chain: the routed netlists are flat and carry no units) | 028, `2a1f43e` | met |
+| IHP against sky130 TPC stream | identical over one slot | 256 TPC words identical, cycles 48,963 to 1,084,400, on the routed netlists of runs 028 (partition) and 029 (top); the altered netlist fails as it should | 029, `d2209d6` | met |
 
 
 ### Closed in this state
 
-- The top signs off (run 023, and run 022 on run 021's top): a whole run
-  of 30 checks, `drc` on the kit's main rules.
-- Flat timing in both modes at slow and fast, with the flow now timing and
-  repairing against the kit's Liberty revision 0.1.4 (run 023).
-- The partition signs off (run 020): its `rtl` check pairs every register
-  but the three finger rings, which synthesis folds into wider memory words
-  (R19), and its register clocks spread over 0.58 ns (R18).
-- The clock skew over the four partitions (0.571 ns), the insertion, and
-  the spread of the top's port flop groups, measured by flat timing on the
-  routed netlists (R17, R18).
+- Both levels sign off from the chain's databases: the partition of run
+  028 (`--record` and `--release`) and the top of run 029 (`--record`),
+  `drc` at the top on the kit's main rules.
+- Flat timing in both modes at slow and fast on those netlists (run 029):
+  the ECO now holds paths from input ports to 0.21 ns in the flow's view,
+  since flat timing measures the port budgets from the mean arrival over
+  all registers, partitions' included, 0.145 ns earlier at fast (record
+  029).
+- The clock skew over the four partitions (0.498 ns), the insertion
+  (4.318 ns), and the spread of the top's port flop groups (the widest
+  0.274 ns), measured by flat timing on the routed netlists (R17, R18).
 - Scan shift through all six chains, the four-state run, utilisation and
-  channels, the sky130 cell table.
-- The TPC stream comparison on the routed netlists of runs 020 and 023,
-  and the hand-off views of that state, read back (record 023).
+  channels, the sky130 cell table, the TPC stream comparison and the
+  hand-off views, on the final netlists and databases of runs 028 and 029
+  (record 029).
+- The partition's `rtl` check pairs every register but the three finger
+  rings, which synthesis folds into wider memory words (R19).
 
 ### Open
 
+- One uninterrupted `make signoff` on a clean checkout, and release 1.0:
+  run 028's chain ran in two parts with a stop between them, its top's
+  patch and ECO stages were changed while it ran, and run 029 ran the
+  ECO and what follows again in that checkout.
 - The top's `drc` has run without the kit's extra rules since run 022.
-- The partition of run 020 was built with the platform's Liberty revision
-  0.1.3, and the top's stages before its patch too (run 021); revision
-  0.1.4 reaches them only in a build from scratch.
-- Flat hold at fast has +0.010 ns, inside the partitions (SRAM data
-  inputs), where the partition's own sign-off gives +0.041 ns.
 - Bench time: 101 s and 97 s for the four runs against 40 s (a note of
   sign-off's, not a failed check). Verilator runs the bench at about
   320 us of chip time a second (partition run 020's logs), so one 10 ms
@@ -107,16 +108,6 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
   (11 ms, 37 s) and the overflow run two frames (20 ms, 65 s), which its
   checks of the second frame's TFCI words need. No cheap cut was found,
   and none was made.
-- One uninterrupted `make signoff` on a clean checkout, and release 1.0.
-  The third chain (run 028) signed off the partition (`--record` and
-  `--release`) and, after the new stage `5_5_eco`, the top (`--record`),
-  but it ran in two parts, with a stop between them, the top's patch and ECO stages were
-  changed while it ran, and the ECO was run by hand before `make` took it
-  as built. Flat hold at fast still misses by 0.004 ns on
-  `u_apb_core/link_rdata[10]`'s scan input, which the ECO's hold rule
-  (the flow's view, partitions as timing views) does not see. The TPC
-  comparison ran on the netlists before the ECO, and the hand-off views
-  of this chain were built before it too. No release run of the top.
 - The top's patch inside OpenROAD's incremental global route (record
   028): with a routed database loaded the resizer works through the
   global router, which crashes without an incremental session and, with
@@ -125,8 +116,9 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
   Its repairs time the nets that they change with no wire (EST-0027),
   and the 0.2 ns setup margin covers that only in part: the path into
   `u_apb_core/link_rdata[9]` went from +0.211 ns in the patch's view to
-  -0.009 ns. The partition's ECO, patch and clock stage have the same
-  bare-pin view (EST-0027 in their logs) and sign off with their margins.
+  -0.009 ns, which the ECO stage mends. The partition's ECO, patch and
+  clock stage have the same bare-pin view (EST-0027 in their logs) and
+  sign off with their margins.
 - The top's clock trunk has no spacing rule: signal nets beside it moved
   its arrivals by 0.10 ns when the patch routed them again (record 028).
 - The partition's clock tree is not planned in its clock stage: a long
@@ -136,11 +128,12 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
   at global routing from 0.744 to 0.413 ns, but that change has not been
   routed and is not in the flow.
 - Folding the routine repairs into their stages: the partition's ECO still
-  routes everything again, and the patch and the new clock stage repair
-  what routing moved (records 024, 025).
-- CI time: 1,528 s on commit `265b364` (aim 1,200 s). Nearly all of it
-  is sign-off's `mutants` at both levels (1,520 s and 1,527 s, side by
-  side), whose bench runs set its length; see bench time above.
+  routes everything again, and the patch, the clock stage and the top's
+  ECO repair what routing moved (records 024, 025, 028). A chain from a
+  clean checkout takes about seven hours.
+- CI time: 1,407 s on commit `17a0363` (aim 1,200 s). Nearly all of it
+  is sign-off's `mutants` at both levels, whose bench runs set its
+  length; see bench time above.
 
 ## Documents
 
