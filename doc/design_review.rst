@@ -11,7 +11,8 @@ after run 014' below), and R16 from a reading of the fix of R13 (section
 to 019 (section 'Clock spread and register names' below), and R20 from
 run 021's flat timing (section 'Liberty revision' below). R21 to R23 come
 from the partitions of runs 024 to 026 (section 'Clock balance on routed
-wires' below). Each finding below was shown with a concrete failing
+wires' below), and R24 from run 028's flat timing (section 'Port budgets
+in two views' below). Each finding below was shown with a concrete failing
 case. The fixes of R1 to R11 are part of :doc:`spec` and :doc:`floorplan`,
 and each of those findings has a run that covers it. From R12 on, a fix
 that has not been made is our request, and the last column says 'open'
@@ -333,6 +334,20 @@ until a run covers it. Bench runs are named by their ``+test=`` argument.
        hold at fast).
      - run 026: final report hold +0.053 ns at fast, 8 registers buffered;
        partition sign-off after the fix (see run 026)
+   * - R24
+     - The top's port budgets count from the mean clock arrival over the
+       registers that a session sees. The flow's view, with each partition
+       as its timing view, sees the top's 7,051 registers (mean 1.900 ns
+       at fast); flat timing sees the partitions' 25,360 too (1.755 ns).
+       A path from an input port starts 0.145 ns earlier in flat timing:
+       run 028's ``scan_in[4]`` to ``u_apb_core/link_rdata[10]`` had
+       -0.004 ns of hold at fast there and +0.158 ns in the ECO's view,
+       over its 0.06 ns margin.
+     - medium
+     - The top's ECO holds paths from input ports to ``clk`` registers to
+       0.21 ns in its view (0.06 ns and 0.15 ns for the offset), and prints
+       the mean that it reads (commit ``d2209d6``).
+     - run 029: flat hold +0.053 ns at fast in both modes
 
 The outline part of R6 is covered by the outlines derived in
 :doc:`floorplan` from the frozen RTL (runs 007 and 008). R4 needs flat
@@ -683,3 +698,18 @@ balancing of the clock gates and SRAMs (leaves across the whole core, and
 some new nets timed with the signal wire RC). Its change brings the
 spread at global routing from 0.744 to 0.413 ns, but has not been routed.
 
+
+Port budgets in two views
+-------------------------
+
+R24 was found by reading run 028's flat timing path into
+``u_apb_core/link_rdata[10]`` next to the ECO's hold list, and by printing
+``mean_clock_arrival clk fast`` in an OpenROAD session on the final top and
+in an OpenSTA session on both levels' netlists (:doc:`../runs/029_eco_port_hold`).
+The same offset moves the required times of output ports earlier in flat
+timing, which costs setup (0.145 ns at fast; the offset at slow was not
+printed); run 029's worst flat setup path (+0.227 ns at slow) ends at a
+register, ``u_apb_core/link_rdata[9]``, not at a port. The ECO's
+offset is a figure of run 028's top, not computed in the stage: a top whose
+tree moves the top's registers against the partitions' changes it, and the
+stage's log prints the mean of its own view for that reason.

@@ -75,9 +75,10 @@ Final report (``6_final.rpt``)::
     slow  setup WNS   0.227 ns TNS     0.000 ns  hold WNS   0.222 ns TNS     0.000 ns
     fast  setup WNS   2.627 ns TNS     0.000 ns  hold WNS   0.060 ns TNS     0.000 ns
 
-The report also lists one driver over the flow's fanout limit of 8
-(``wire22456``, 10), which neither sign-off nor the Liberty limits judge;
-run 028's final top had it too. It was left as it is.
+The report also lists one driver over the Liberty fanout limit of 8
+(``wire22456``, 10 loads). Sign-off's ``electrical`` check counts 8 on
+the same pin (``worst wire22456/X 8 (at most 8)``) and passes; where the
+two counts part was not looked into, and the driver was left as it is.
 
 Own checks
 ----------
