@@ -675,9 +675,11 @@ No figure of the current state misses its limit, and ``signoff/pending``
 is empty. What is open:
 
 * The top's last stages of run 029 (ECO, final stage, GDS) ran in run
-  028's checkout after its patch; the state has not yet come out of one
-  uninterrupted ``make signoff`` on a clean checkout, and release 1.0
-  rests on that run (README).
+  028's checkout after its patch. Run 030, one ``make signoff`` on a clean
+  checkout of ``d2209d6``, built the same netlists and layouts at both
+  levels and signed off the partition; its top sign-off and checks had not
+  ended when this was written, and release 1.0 rests on that run
+  (README).
 * Flat hold at fast leaves +0.053 ns (run 029), the least margin of the
   state.
 * The top's ``drc`` runs the kit's main rules, not its extra ones (run

@@ -67,8 +67,16 @@ record says otherwise. Clocks are ideal until the clock tree is built.
    029   rake_top     d2209d6   ECO again, GDS,    +0.342   0.000    +0.072  0         0     skew 0.498 ns
                                 sign-off, release
                                 (PASS)
+   030   rake_part    d2209d6   clean chain: GDS,  +0.595   0.000    +0.085  0         0     0.617 utilisation
+                                sign-off, release
+                                (PASS)
+   030   rake_top     d2209d6   clean chain: GDS   n/a      n/a      n/a     0         n/a   same layout as 029
+                                (sign-off not
+                                ended)
    ===== ============ ========= ================== ======== ======== ======= ========= ===== ==================
 
+Run 030: the partition's figures are sign-off's; the top's sign-off had
+not ended (record 030).
 Run 029: sign-off's figures, with the skew from flat timing.
 Run 028: both rows are sign-off's figures, the top's after stage 5_5_eco,
 with the skew from flat timing.
@@ -120,3 +128,4 @@ violations; sign-off's drc passed on the top's GDS of both runs (record
 * :doc:`027_clock_stage_trial`
 * :doc:`028_clean_chain`
 * :doc:`029_eco_port_hold`
+* :doc:`030_clean_chain`

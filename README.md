@@ -22,7 +22,13 @@ top's last stages again (ECO, final stage, GDS, sign-off, own checks, TPC
 comparison and hand-off views) in the same checkout at commit `d2209d6`,
 after the ECO's hold rule was changed for paths from input ports. The
 state has therefore not come out of one uninterrupted `make signoff`, and
-release 1.0 has not been cut (see Open). The RTL was frozen at commit
+release 1.0 has not been cut (see Open). A fourth chain (run 030), one
+`make signoff` on a clean checkout of `d2209d6` without a stop or a
+change, has signed off the partition (`--record` and `--release`) and
+built the top to GDS: both levels' netlists, wires and layouts are those
+of runs 028 and 029 (same netlists, SPEF apart from its date line, GDS
+apart from its date records). Its top sign-off, own checks and TPC
+comparison were stopped before they ended. The RTL was frozen at commit
 `43f3d31` and changed after that for the failures of the top's sign-off
 run 012 (listed with their reasons in the specification's section on the
 freeze, reviewed as R9 to R11 in doc/design_review.rst).
@@ -47,7 +53,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
 | partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, whole run with `--record` | 020, `c0c7270` | met |
-| partition whole sign-off, clean chain | SIGNOFF PASS from one `make signoff` on a clean checkout | SIGNOFF PASS, 28 checks with `--record` (2,891 s); `--release`: SIGNOFF PASS, 30 checks, lock and record compared (2,142 s) | 028, `2a1f43e`; release run at `a6aea30` | met |
+| partition whole sign-off, clean chain | SIGNOFF PASS from one `make signoff` on a clean checkout | SIGNOFF PASS, 28 checks with `--record` (2,891 s); `--release`: SIGNOFF PASS, 30 checks, lock and record compared (2,142 s) | 028, `2a1f43e`; release run at `a6aea30`; run 030 at `d2209d6` (one uninterrupted chain): the same, 29 checks with `--record` (3,529 s), `--release` 30 checks (2,864 s) | met |
 | partition setup and hold | 10.016 ns, slack at least 0 | slack 42 of 42; setup +0.653 ns, hold +0.041 ns (sign-off's figures) | 020 | met |
 | partition electrical and clock pins | Liberty and SDC limits; clock edges 150 ps at typical; port registers within 500 ps of their mean | electrical 19 of 19, clocks 10 of 10 | 020 | met |
 | partition DRC, LVS, antennas, IR | clean; 2.0% static drop | drc 3 of 3, lvs 11 of 11, routing, antenna, ir 2 of 2 | 020 | met |
@@ -99,7 +105,12 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 - One uninterrupted `make signoff` on a clean checkout, and release 1.0:
   run 028's chain ran in two parts with a stop between them, its top's
   patch and ECO stages were changed while it ran, and run 029 ran the
-  ECO and what follows again in that checkout.
+  ECO and what follows again in that checkout. Run 030, one chain at
+  `d2209d6` without a stop or a change, reached the top's GDS (the same
+  layout as run 029's) in 5 h 22 min; its top sign-off, own checks, TPC
+  comparison and hand-off views had not ended when this state was
+  recorded, and no release run has read its top. It goes on from the
+  top's GDS with `make signoff` in its checkout.
 - The top's `drc` has run without the kit's extra rules since run 022.
 - Bench time: 101 s and 97 s for the four runs against 40 s (a note of
   sign-off's, not a failed check). Verilator runs the bench at about
@@ -143,7 +154,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
   of colliding requests
 - [doc/floorplan.rst](doc/floorplan.rst): floorplan, outlines, clocking and
   power
-- [doc/design_review.rst](doc/design_review.rst): review findings R1 to R23
+- [doc/design_review.rst](doc/design_review.rst): review findings R1 to R24
   and the runs that cover them
 - [doc/integration.rst](doc/integration.rst): integration notes for chip
   integration (outline, pins, clocks, budgets, resets, scan, power, views);
