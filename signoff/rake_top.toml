@@ -68,7 +68,7 @@ reason = "the request and its acknowledge each pass two flip-flops on the receiv
 [[crossing]]
 scheme = "reset"
 from = ["u_reset.u_core_sync.stage[1]"]
-reason = "the synchronised core reset clears the chain that tells the APB side the core is ready"
+reason = "the synchronised core reset clears u_core_state_sync alone, whose output stays low for at least one pclk period and reaches the APB side only through u_core_ready_sync, so core_ready changes at pclk edges"
 
 [[crossing]]
 scheme = "qualified"
@@ -85,7 +85,7 @@ reason = "loaded before the acknowledge rises and held until the request falls, 
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through synchronisers"
+reason = "each reset is asserted asynchronously only into its own domain and into synchronisers, and released through them; presetn reaches the core side of the handshake through u_apb_core_sync and u_link_sync as a synchronous clear at clk edges"
 
 [[crossing]]
 scheme = "other"

@@ -851,12 +851,12 @@ module rake_tb;
     flush_expectations();
   endtask
 
-  // The core's reset ends for the APB port at most 2 clk and 3 pclk cycles after rst_n rises. The task
+  // The core's reset ends for the APB port at most 2 clk and 5 pclk cycles after rst_n rises. The task
   // returns one pclk cycle ahead of the first setup edge after that point, because apb_transfer drives
   // its setup phase in the cycle after it is called.
   task automatic wait_apb_reset_end();
     real reset_end;
-    reset_end = core_release_ns + 2.0 * period_ns + 3.0 * 2.0 * PCLK_HALF;
+    reset_end = core_release_ns + 2.0 * period_ns + 5.0 * 2.0 * PCLK_HALF;
     @(posedge pclk);
     while ($realtime + 2.0 * 2.0 * PCLK_HALF <= reset_end)
       @(posedge pclk);

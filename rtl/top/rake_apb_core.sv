@@ -5,6 +5,7 @@ module rake_apb_core
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                link_rst_n,
+  input  logic                                link_clear,
   input  logic                                scan_en,
 
   // HANDSHAKE
@@ -125,8 +126,15 @@ module rake_apb_core
   // TRANSFER CONTROL
   assign pending_next = pending & ~cfg_ack;
 
+  // rst_n clears the handshake at once, with every other core register. presetn clears it at a
+  // clk edge through link_clear, so the registers that decode its state see the clear only there.
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
+      state <= ARM;
+      link_ack <= 1'b0;
+      cfg_issue <= '0;
+      pending <= '0;
+    end else if (link_clear) begin
       state <= ARM;
       link_ack <= 1'b0;
       cfg_issue <= '0;

@@ -47,6 +47,7 @@ module rake_top
   logic                   core_rst_n;
   logic                   apb_rst_n;
   logic                   link_rst_n;
+  logic                   link_clear;
   logic                   core_ready;
 
   // BROADCAST
@@ -138,6 +139,7 @@ module rake_top
     .core_rst_n (core_rst_n),
     .apb_rst_n  (apb_rst_n),
     .link_rst_n (link_rst_n),
+    .link_clear (link_clear),
     .core_ready (core_ready)
   );
 
@@ -198,6 +200,7 @@ module rake_top
     .clk            (clk),
     .rst_n          (core_rst_n),
     .link_rst_n     (link_rst_n),
+    .link_clear     (link_clear),
     .scan_en        (scan_en),
     .link_req       (link_req),
     .link_write     (link_write),
