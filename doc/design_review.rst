@@ -11,8 +11,9 @@ after run 014' below), and R16 from a reading of the fix of R13 (section
 to 019 (section 'Clock spread and register names' below), and R20 from
 run 021's flat timing (section 'Liberty revision' below). R21 to R23 come
 from the partitions of runs 024 to 026 (section 'Clock balance on routed
-wires' below), and R24 from run 028's flat timing (section 'Port budgets
-in two views' below). Each finding below was shown with a concrete failing
+wires' below), R24 from run 028's flat timing (section 'Port budgets
+in two views' below), and R25 from a reading of the APB handshake's resets
+(section 'Reset-domain crossings' below). Each finding below was shown with a concrete failing
 case. The fixes of R1 to R11 are part of :doc:`spec` and :doc:`floorplan`,
 and each of those findings has a run that covers it. From R12 on, a fix
 that has not been made is our request, and the last column says 'open'
@@ -348,6 +349,25 @@ until a run covers it. Bench runs are named by their ``+test=`` argument.
        0.21 ns in its view (0.06 ns and 0.15 ns for the offset), and prints
        the mean that it reads (commit ``d2209d6``).
      - run 029: flat hold +0.053 ns at fast in both modes
+   * - R25
+     - Each reset, asserted between two edges of the other clock, changed
+       a signal that several of that clock's registers sampled. ``rst_n``
+       dropped ``core_ready`` between ``pclk`` edges, and a capture of
+       ``link_req`` from ``start`` with ``state`` from ``refuse`` left the
+       request high, the core side in ARM and the next access without
+       ``pready``. ``presetn`` cleared the core side's state between
+       ``clk`` edges, so a SIR target, ``SCRATCH`` or a broadcast
+       partition write could be applied in part.
+     - high
+     - ``core_ready`` passes a second ``pclk`` synchroniser
+       (``u_core_ready_sync``), and ``presetn`` reaches the core side as a
+       synchronous clear through a second ``clk`` synchroniser
+       (``u_link_sync``). The first synchroniser of each pair holds a
+       reset of any length for a whole period of the clock that samples it.
+     - bench ``tests/unit/reset_cross`` (two copies of the top, every
+       capture that differs between a reset just before and just after
+       the edge, short pulses) passes, and fails on the RTL before the fix
+       (``tests/cases/reset_cross``); sign-off bench ``resets``
 
 The outline part of R6 is covered by the outlines derived in
 :doc:`floorplan` from the frozen RTL (runs 007 and 008). R4 needs flat
@@ -713,3 +733,36 @@ register, ``u_apb_core/link_rdata[9]``, not at a port. The ECO's
 offset is a figure of run 028's top, not computed in the stage: a top whose
 tree moves the top's registers against the partitions' changes it, and the
 stage's log prints the mean of its own view for that reason.
+
+
+Reset-domain crossings
+----------------------
+
+R25 was found by reading the reset paths of the APB handshake against the
+registers that sample them. Sign-off's ``crossings`` check does not judge
+reset-domain crossings, and RTL simulation changes every register at
+once, so neither could show it. The bench in ``tests/unit/reset_cross``
+runs two copies of the top with the reset 50 ps before and 50 ps after a
+clock edge, lists the registers whose values then differ, and runs every
+mix of them (or a seeded sample when there are more than six items). On
+the RTL before the fix 3,097 of 9,021 runs failed: a stuck ``link_req``
+after ``rst_n``, ``SCRATCH`` with only its even bits written, and a
+broadcast write taken by one partition of four. After it, only the first
+stages of the synchronisers and gates that the reset itself opens differ,
+and all 4,854 runs pass.
+
+Two weaknesses remain, both found by reasoning and not shown by a run.
+
+* ``presetn`` clears ``link_req`` asynchronously in ``pclk``. If the
+  reset reaches ``state`` just before the edge where a transfer starts and
+  ``link_req`` just after it, a short pulse on ``link_req`` goes with
+  request fields loaded in part. A mixed write then needs the core's
+  request synchroniser to catch the pulse and ``u_link_sync`` to miss the
+  reset at the same ``clk`` edge, since the synchronous clear otherwise
+  takes the core side to ARM before it decodes. The bench cannot represent
+  a caught short pulse.
+* A partition's late ``cfg_ack`` for an access that ``presetn`` abandoned
+  could reach the next access. The next request reaches the core at least
+  four ``pclk`` cycles after ``presetn`` rises, well after the few ``clk``
+  cycles of a partition's answer, so this cannot happen at the specified
+  clocks.

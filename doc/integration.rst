@@ -432,15 +432,19 @@ ports straight to the clears.
        ``tfci_valid`` are 0 and samples are ignored. An APB access
        completes with ``pslverr`` and no effect.
      - ``pclk`` and the APB side run on. The sample buffer is not cleared.
-       The next sample after the release is reference sample 0. For the
-       APB port the core's reset ends up to 2 ``clk`` and 3 ``pclk``
-       cycles (80 ns) after ``rst_n`` rises, and an access that starts
-       before then completes with ``pslverr``.
+       Samples at the first two ``clk`` edges after ``rst_n`` rises are
+       ignored, because the top's synchroniser still holds the core in
+       reset, and the next sample is reference sample 0. For the APB port
+       the core's reset begins up to 3 ``pclk`` cycles (60 ns) after
+       ``rst_n`` falls and ends up to 2 ``clk`` and 5 ``pclk`` cycles
+       (120 ns) after ``rst_n`` rises, and an access that starts before
+       then completes with ``pslverr``.
    * - ``presetn``
      - The APB side is cleared. In ``clk`` it clears the core side of the
-       handshake and drops a register response in flight. A write that had
-       reached the core has taken effect, one that had not is lost, and the
-       APB side sees no response for either.
+       handshake at the third or fourth ``clk`` edge after ``presetn``
+       falls and drops a register response in flight. A write that the
+       core has decoded by then has taken effect in full, one that it has
+       not is lost, and the APB side sees no response for either.
      - Samples, soft symbols, TPC and TFCI run on. After a reset
        each side of the handshake waits for the other side's signal to be
        low before it starts a transfer.
@@ -453,13 +457,16 @@ The block expects this sequence:
 #. Each release passes its synchronisers, so ``clk`` must run for the core
    to leave reset and ``pclk`` (and ``clk``) for the APB side.
 #. The first APB access after ``rst_n`` starts once the core's reset has
-   ended for the APB port (80 ns, see the table). An earlier access ends
+   ended for the APB port (120 ns, see the table). An earlier access ends
    with ``pslverr`` and no effect.
 #. Software writes the targets (``SIR_TARGET``), the pilot patterns
    (``PILOT``), the users' offsets and codes and the finger registers, and
    then sets the users' ``ENABLE`` bits. ``U_OFFSET`` and ``U_CODE`` are
    refused while a user has ``ENABLE`` or ``ACTIVE`` set.
-#. Samples may flow from the release on. The first frame of a user whose
+#. Samples may flow from the release on. Samples at the first two ``clk``
+   edges after ``rst_n`` rises are ignored, because the top's synchroniser
+   still holds the core in reset, and the next sample is reference
+   sample 0. The first frame of a user whose
    frame boundary falls before round 254 after the release (an offset of
    38,146 chips or more) is undefined, because the sample buffer is not
    cleared.

@@ -23,7 +23,7 @@ Top ports
    ``sym_tdata``        out   32     E     five 6-bit soft values, value i in bits 6i+5 to 6i; bits 31, 30 are 0
    ``sym_tlast``        out   1      E     last beat (1,920th) of a user's frame
    ``sym_tid``          out   4      E     user number
-   ``tpc_valid``        out   1      N     one cycle a word, one word per enabled user a slot
+   ``tpc_valid``        out   1      N     one cycle a word, one word per active user a slot
    ``tpc_user``         out   4      N     user number
    ``tpc_bit``          out   1      N     1 means power up
    ``tfci_valid``       out   1      N     one cycle a word, one word per frame that is read out on ``sym_``
@@ -95,9 +95,13 @@ middle of its east edge. Users on these ports are local (0 to 3).
    ==================== ===== ====== ==================================================
 
 The top sends at most one ``cfg_`` request at a time and waits for its
-response. An APB access takes 6 ``pclk`` cycles to a top register and
-about 10 to a partition register, depending on the phase of the clocks,
-and 2 while the core is in reset. A write to a read-only or unmapped word
+response. An APB access takes 6 ``pclk`` cycles to a top register and 8
+or 9 to a partition register, depending on the phase of the clocks, and 2
+while the core is in reset. It first waits for the previous access's
+handshake to return to idle, which adds up to 3 cycles when it is set up
+within 2 cycles of the previous access's end, and up to 5 for the first
+access after ``presetn``. Cycles are counted from the setup cycle to the
+cycle with ``pready``. A write to a read-only or unmapped word
 is ignored without ``cfg_err``. A
 ``sym_`` beat is taken in a cycle in which both ``sym_valid`` and
 ``sym_ready`` are high.
@@ -106,7 +110,10 @@ Address map
 -----------
 
 ``paddr[11:9]`` selects the space. Outside the table, reads return 0 and
-writes are ignored, both with OKAY.
+writes are ignored, both with OKAY. Bits outside the listed fields read 0
+and are ignored on writes. A saturating field saturates the value of its
+own bits. All registers are ``clk`` registers, cleared by ``rst_n`` and
+not by ``presetn``.
 
 .. table:: Address spaces
 
@@ -163,7 +170,7 @@ Where requests meet
    ==================================================== ===================================================================
    APB access against the ``cfg_`` bus                  one APB access is in flight at a time, and the top issues its ``cfg_`` request only after the previous response, so they never overlap
    APB access while ``rst_n`` is low                    completes with ``pslverr`` and no effect
-   write to ``U_OFFSET`` or ``U_CODE`` while the user    refused with ``pslverr`` and no effect, because both set the frame timing
+   write to ``U_OFFSET`` or ``U_CODE`` while the user    refused with ``pslverr`` and no effect, because both set the frame timing; a broadcast write is taken by each partition that does not refuse it, and ``pslverr`` reports the refusal
    has ENABLE or ACTIVE set
    other configuration writes while a user is active    finger fields as in the specification's finger rules; shifts from the next value; targets from the next compare
    APB read of a register that the core updates in      returns the value before or after the update; the order is free
@@ -171,8 +178,8 @@ Where requests meet
    OVERRUN set and cleared in the same cycle            set wins
    symbol-buffer write against a readout read           the write goes first, the read one cycle later
    sample-buffer write against a despreader read        never on one address (see Rounds)
-   users whose pilots end in the same round             partition order at the top, user order in a partition; each word ahead adds one cycle to the TPC latency
-   TFCI frames complete in the same cycle               decoded in user order
+   users whose pilots end in the same round             in order of arrival at the top, partition order in one cycle and user order in a partition; each word ahead adds one cycle to the TPC latency
+   frames whose value 29 ends in the same round         decoded in user order within a partition, in any order between partitions
    ``rel_`` and word 959 in the same cycle              the frame is ready in that cycle
    writer check against the readout freeing a region    the check sees the state at the start of the cycle
    the merger's four streams                            round-robin by beat, starting after the last partition served

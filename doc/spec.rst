@@ -249,8 +249,8 @@ back to the dropped frame's first region, so the next frame reuses the
 regions just freed. A write has priority over a readout read in the same
 cycle.
 
-A frame is open from its start until the readout takes it or the writer
-discards it, and a user can have four open frames. A frame that starts
+A frame is open from its start until the readout starts reading it or the
+writer discards it, and a user can have four open frames. A frame that starts
 while four are open is refused. Nothing of it is written, ``OVERRUN`` is
 set and it is never read out.
 
@@ -384,29 +384,40 @@ including all configuration. The top synchronises it once and each
 partition again, with asynchronous assertion. While it is low, the
 outputs ``sym_tvalid``, ``tpc_valid`` and ``tfci_valid`` are 0, samples
 are ignored, and an APB access completes with ``pslverr`` and no effect.
-After it ends, the next sample is reference sample 0 and the partitions
-start with the first ``samp_frame``. The sample buffer is not cleared, so
+Samples at the first two ``clk`` edges after ``rst_n`` rises are ignored,
+because the top's synchroniser still holds the core in reset, and the next
+sample is reference sample 0. The partitions start with the first
+``samp_frame``. The sample buffer is not cleared, so
 a finger reads unwritten words until 254 chips after that sample. The
 first frame of a user whose frame boundary falls before round 254 (an
 offset of 38,146 or more) is therefore undefined. ``pclk`` and the APB
 side run on unchanged.
 
 The APB side learns of the core's reset through the core's reset
-synchroniser (two ``clk`` cycles) and a synchroniser into ``pclk`` (two
-``pclk`` cycles). For the APB port the core's reset therefore ends up to
-2 ``clk`` and 3 ``pclk`` cycles (80 ns) after ``rst_n`` rises. An access
-that starts before then completes with ``pslverr`` and no effect, and the
-first access after it is served normally. An access that the core had
-already answered when ``rst_n`` fell completes with that answer. Its data
+synchroniser (two ``clk`` cycles) and two synchronisers in series in
+``pclk`` (four ``pclk`` cycles). The first holds a reset of any length for
+at least one ``pclk`` period, and the second passes it on at ``pclk``
+edges, so the APB side sees the core's reset begin and end only at its own
+clock edges. For the APB port the core's reset begins up to 3 ``pclk``
+cycles (60 ns) after ``rst_n`` falls and ends up to 2 ``clk`` and 5
+``pclk`` cycles (120 ns) after ``rst_n`` rises. An access in flight when
+``rst_n`` falls completes with its answer if the APB side has seen the
+core's acknowledge, and otherwise with ``pslverr`` and no effect. An access
+that starts before the core's reset ends for the APB port completes with
+``pslverr`` and no effect, and the first access after it is served
+normally. Its data
 and error bit are held in registers without reset, which load only while
 the core side works on an access, so the reset cannot change them while the
 APB side takes them.
 
 ``presetn`` clears the APB side only. It is also synchronised into
-``clk``, where it clears the core side of the request and acknowledge
-handshake and drops a register response in flight. A write that had
-reached the core before the reset has taken effect, one that had not is
-lost, and the APB side sees no response for either. Samples, soft symbols,
+``clk`` by two synchronisers in series. The first holds a pulse of any
+length for at least one ``clk`` period, and the second clears the core
+side of the request and acknowledge handshake at the third or fourth
+``clk`` edge after ``presetn`` falls, and drops a register response in
+flight. A write that the core has decoded by then has taken effect in
+full, one that it has not is lost, and the APB side sees no response for
+either. Samples, soft symbols,
 TPC and TFCI run on unchanged.
 
 The handshake is reset as one unit. After its own reset each side waits
@@ -429,7 +440,8 @@ Changes after the freeze
 
 Five changes were made after the freeze, each for a failure in the top's
 whole sign-off run of run 012 or for the review of those changes
-(R9 to R11 in :doc:`design_review`).
+(R9 to R11 in :doc:`design_review`). A sixth closes two reset-domain
+crossings of the APB handshake (R25).
 
 * Every clock gate is held open while its domain's reset is asserted
   (``rst_n`` of ``rake_clock_gate``, in both kits' wrappers). In the
@@ -455,3 +467,9 @@ whole sign-off run of run 012 or for the review of those changes
 * The APB slave's request registers load only when a transfer starts.
   Their clock gate is now open during reset, so without the condition
   they followed ``paddr`` and ``pwdata`` while ``presetn`` was low.
+* The core's reset reaches the APB side through a second ``pclk``
+  synchroniser, and ``presetn`` reaches the core side of the handshake
+  through a second ``clk`` synchroniser as a synchronous clear. Before, a
+  reset asserted between two edges of the other clock changed a signal
+  that several of that clock's registers sampled, which could hang the
+  APB port after ``rst_n`` or apply a write in part after ``presetn``.
