@@ -155,5 +155,38 @@ unknown control output in 8,000 cycles after reset), utilisation 0.617
 and the channels (40.00 and 39.90 um) pass, and each of their bad cases
 fails as it should. The sky130 reference synthesis gives 135,642 cells
 against 160,996 on IHP, with 32,411 flops on IHP and 32,427 on sky130.
-``make handoff`` wrote and read back every view. TPC comparison and
-release runs: see below.
+``make handoff`` wrote and read back every view.
+
+The TPC stream comparison on the routed netlists of both levels against
+the sky130 synthesis::
+
+    tpc_compare: 256 TPC words identical, edges 48963 to 1084404
+    tpc_compare: PASS
+    tpc_compare: 148 IHP words have no match, the first is 'word 48963 12 1' against 'word 48963 12 0'
+    tpc_compare: FAILED AS EXPECTED on the altered netlist
+
+The stream ends 4 edges later than run 029's (1,084,400). The comparison
+is driven by the sign-off bench, which now waits 40 ns (four ``clk``
+periods) longer for the end of the core's reset at the APB port.
+
+Release runs
+------------
+
+After the two ``--record`` runs, in the same checkout, each with its own
+folder (``--out build/signoff/rake_part.release`` and
+``build/signoff/rake_top.release``, four jobs each, side by side)::
+
+    rake_part:  PASS  record       16 of 16 items passed, 0 s
+                SIGNOFF PASS rake_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    rake_top:   PASS  record       17 of 17 items passed, 0 s
+                SIGNOFF PASS rake_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``.ci/run`` on a clean checkout of ``72c19ae`` (``git worktree``, empty
+HOME and build folder) passed in 19 min 22 s beside the two release runs.
+
+Not done
+--------
+
+* The chain ran in four make steps, not as one ``make signoff``.
+* The two weaknesses of the fixed handshake that R25's section lists were
+  found by reasoning, and no run shows or excludes them.

@@ -73,8 +73,13 @@ record says otherwise. Clocks are ideal until the clock tree is built.
    030   rake_top     d2209d6   clean chain: GDS   n/a      n/a      n/a     0         n/a   same layout as 029
                                 (sign-off not
                                 ended)
+   031   rake_part    cfce0e7   GDS, sign-off      +0.595   0.000    +0.085  0         0     0.617 utilisation
+                                (PASS)
+   031   rake_top     cfce0e7   GDS, sign-off      +0.361   0.000    +0.079  0         0     skew 0.518 ns
+                                (PASS)
    ===== ============ ========= ================== ======== ======== ======= ========= ===== ==================
 
+Run 031: sign-off's figures, with the skew from flat timing.
 Run 030: the partition's figures are sign-off's; the top's sign-off had
 not ended (record 030).
 Run 029: sign-off's figures, with the skew from flat timing.
@@ -129,3 +134,4 @@ violations; sign-off's drc passed on the top's GDS of both runs (record
 * :doc:`028_clean_chain`
 * :doc:`029_eco_port_hold`
 * :doc:`030_clean_chain`
+* :doc:`031_reset_crossings`

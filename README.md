@@ -8,40 +8,35 @@ identical hardened partitions (`rake_part`, four users each) under a top
 (`rake_top`), with 20 SRAM macros, and it is kept synthesisable on sky130hd
 as the reference.
 
-<img src="runs/pictures/rake_top_final_029.png" alt="Routed top" width="320">
+<img src="runs/pictures/rake_top_final_031.png" alt="Routed top" width="320">
 
-The routed top of run 029: the four partitions (grey), the TFCI and TPC
+The routed top of run 031: the four partitions (grey), the TFCI and TPC
 units in the north band, the sample and symbol ports' units in the west and
 east bands, and the APB side and registers in the south band.
 
-Both levels sign off: the partition of run 028 and the top of run 029,
-each in a whole run with `--record`, and every own check passes on them,
-flat timing in both modes at slow and fast included. Run 028 was the
-third chain of `make signoff` from a clean checkout; run 029 ran its
-top's last stages again (ECO, final stage, GDS, sign-off, own checks, TPC
-comparison and hand-off views) in the same checkout at commit `d2209d6`,
-after the ECO's hold rule was changed for paths from input ports. The
-state has therefore not come out of one uninterrupted `make signoff`, and
-release 1.0 has not been cut (see Open). A fourth chain (run 030), one
-`make signoff` on a clean checkout of `d2209d6` without a stop or a
-change, has signed off the partition (`--record` and `--release`) and
-built the top to GDS: both levels' netlists, wires and layouts are those
-of runs 028 and 029 (same netlists, SPEF apart from its date line, GDS
-apart from its date records). Its top sign-off, own checks and TPC
-comparison were stopped before they ended. The RTL was frozen at commit
-`43f3d31` and changed after that for the failures of the top's sign-off
-run 012 (listed with their reasons in the specification's section on the
-freeze, reviewed as R9 to R11 in doc/design_review.rst).
+Both levels sign off from run 031, each in a whole run with `--record`,
+and every own check passes on its final netlists and databases, flat
+timing in both modes at slow and fast included. Run 031 built both levels
+from an empty build folder after the top's RTL changed at commit
+`f23850f` (the APB handshake's reset crossings, design review R25). It
+ran as four make steps in one checkout (`make part-final`, `make
+top-final`, the partition's sign-off, then `make signoff` from the top's
+GDS on), so the state has not come out of one uninterrupted `make
+signoff` (see Open). The RTL was frozen at commit `43f3d31` and changed
+after that for the failures of the top's sign-off run 012 and for R25
+(listed with their reasons in the specification's section on the
+freeze).
 
-- `rake_part`: **SIGNOFF PASS** (run 028, clean chain from commit `2a1f43e`): 28 checks passed with `--record` in 2,891 s, slack 42 of 42 (setup +0.595 ns, hold +0.085 ns), power 24.01 mW; the `--release` run at commit `a6aea30` (the same partition inputs) passed 30 checks with the lock and the record compared.
-- `rake_top`: **SIGNOFF PASS** (run 029, commit `d2209d6`: run 028's patched top through the changed ECO stage): 30 checks with `--record` in 2,967 s, slack 42 of 42 (setup +0.342 ns, hold +0.072 ns), power 105.68 mW; the `--release` run after it, in the same checkout, passed 31 checks with the lock and the record compared; `drc` on the kit's main rules without the extra ones (`[decks] extra_rules = false`, as a release run does at over 10,000 cells; on run 018's GDS the extra latch-up deck had not ended in four hours, record 018).
+- `rake_part`: **SIGNOFF PASS** (run 031, commit `cfce0e7`, partition inputs unchanged since run 028): 29 checks passed with `--record`, slack 42 of 42 (setup +0.595 ns, hold +0.085 ns), power 24.01 mW, IR 0.078% (limit 2%). The `--release` run after it passed 30 checks with the lock, the goals and the record compared.
+- `rake_top`: **SIGNOFF PASS** (run 031, commit `cfce0e7`, RTL of `f23850f`): 30 checks with `--record` in 1,882 s, slack 42 of 42 (setup +0.361 ns, hold +0.079 ns), power 105.94 mW, IR 0.133% (limit 1%); `drc` on the kit's main rules without the extra ones (`[decks] extra_rules = false`, as a release run does at over 10,000 cells; on run 018's GDS the extra latch-up deck had not ended in four hours, record 018). The `--release` run after it passed 31 checks with the lock, the goals and the record compared.
 
-The project's own checks on the final netlists of runs 028 and 029
-(record 029): scan shift through all six chains, the four-state run,
-utilisation (0.617) and channels, clock insertion (4.318 ns) and skew
-over the four partitions (0.498 ns against 0.7), the spread of every group
-of the top's port flops (the widest 0.274 ns), and flat timing: func setup
-+0.227 ns at slow, hold +0.053 ns at fast in both modes.
+The project's own checks on the final netlists of run 031: scan shift
+through all six top chains and the four partition chains, the four-state
+run, utilisation (0.617) and channels, clock insertion (4.339 ns) and skew
+over the four partitions (0.518 ns against 0.7), the spread of every group
+of the top's port flops (the widest 0.242 ns), flat timing (func setup
++0.272 ns at slow, hold +0.038 ns at fast in both modes), the reset
+crossing bench (4,854 runs) and its case on the RTL before R25's fix.
 `signoff/pending` is empty; what is open is listed below.
 
 ## Targets and results
@@ -52,68 +47,73 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, whole run with `--record` | 020, `c0c7270` | met |
-| partition whole sign-off, clean chain | SIGNOFF PASS from one `make signoff` on a clean checkout | SIGNOFF PASS, 28 checks with `--record` (2,891 s); `--release`: SIGNOFF PASS, 30 checks, lock and record compared (2,142 s) | 028, `2a1f43e`; release run at `a6aea30`; run 030 at `d2209d6` (one uninterrupted chain): the same, 29 checks with `--record` (3,529 s), `--release` 30 checks (2,864 s) | met |
-| partition setup and hold | 10.016 ns, slack at least 0 | slack 42 of 42; setup +0.653 ns, hold +0.041 ns (sign-off's figures) | 020 | met |
-| partition electrical and clock pins | Liberty and SDC limits; clock edges 150 ps at typical; port registers within 500 ps of their mean | electrical 19 of 19, clocks 10 of 10 | 020 | met |
-| partition DRC, LVS, antennas, IR | clean; 2.0% static drop | drc 3 of 3, lvs 11 of 11, routing, antenna, ir 2 of 2 | 020 | met |
-| partition rtl against RTL | every register | rtl 7 of 7, the three finger rings compared by random runs (record 019) | 020 | met |
-| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, whole run with `--record`, 2,272 s; `drc` without the kit's extra rules (run 022 on run 021's top: SIGNOFF PASS too) | 023, `f272dec` | met |
-| top whole sign-off, clean chain | SIGNOFF PASS from one `make signoff` on a clean checkout | SIGNOFF PASS, 30 checks with `--record`, setup +0.342 ns, hold +0.072 ns, on run 028's chain with its ECO stage and what follows run again at `d2209d6`; `--release`: SIGNOFF PASS, 31 checks, lock and record compared (run 028 after its first ECO: SIGNOFF PASS, setup +0.346 ns; before it: FAIL on `antenna` and `electrical`) | 029, `d2209d6` | open (not one uninterrupted run) |
-| top setup and hold | 10.016 ns (`clk`), slack at least 0 | slack 42 of 42: setup +0.048 ns, hold +0.073 ns (sign-off's figures) | 023 | met |
-| top routing, electrical, clocks | clean, no short; Liberty and SDC limits | routing 6 of 6, electrical 19 of 19, clocks 16 of 16; 0 router violations | 023 | met |
-| top gate-level bench, IR, LVS, DRC, rtl | as sign-off judges | gatesim 8 of 8, ir 2 of 2, lvs 10 of 10, drc 3 of 3 (main rules), rtl 6 of 6, levels 1 of 1 | 023 | met |
-| clock insertion over the four partitions | 5.1 ns | 4.414 ns at slow, 1.984 ns at fast (flat timing) | 023 | met |
-| clock skew over the four partitions | 0.7 ns | 0.571 ns at slow, 0.262 ns at fast (flat timing) | 023 | met |
-| top port flops of one interface | within 0.3 ns of their mean | 48 groups, the widest 0.209 ns (run 018: six over, up to 0.676 ns) | 023 | met |
-| flat timing across the hierarchy | setup and hold at slow and fast, both modes | func: setup +0.040 ns at slow, hold +0.010 ns at fast; shift: setup +18.898 ns, hold +0.010 ns (kit's Liberty 0.1.4; run 021: -0.191 ns setup) | 023 | met |
-| flat timing, clean chain | setup and hold at slow and fast, both modes | func: setup +0.227 ns at slow, hold +0.053 ns at fast; shift: setup +20.049 ns at slow, hold +0.053 ns at fast; insertion 4.318 ns and skew 0.498 ns at slow, 2.012 and 0.264 ns at fast; every port flop group within 0.3 ns (the widest 0.274 ns). Run 028 after its first ECO: hold -0.004 ns at fast (`u_apb_core/link_rdata[10]`, from `scan_in[4]`) | 029, `d2209d6` | met |
-| scan shift | every chain | partition: 4 chains of 1,585; top: 6 chains (6,340 four times, 6,961 and 86), each pattern back after exactly its length | 023 | met |
-| four-state run | no unknown control output after reset | all known over 8,000 cycles, final netlists | 023 | met |
-| utilisation and channels | partition 50 to 70%, channels at most 40 um | partition 0.614 routed; channels 40.00 and 39.90 um | 023 | met |
-| die and partition outlines | locked goals | die 3,763.36 x 3,449.46 um, partition 1,650 x 1,542.24 um (`goals` passes at both levels) | 020, 023 | met |
-| sample interval, TPC latency | 13 cycles, at most 13 | 13, 12 | 020 | met |
-| bench runs | at most 12, under 40 s together | 4 runs; 101 s (partition run 020), 97 s (top run 022), sign-off's notes, under load; a note, not a failed check | 020, 022 | open |
-| coverage | lines and branches 90% | coverage 3 of 3 | 020 | met |
-| mutants | 85% of 30, 70% of 20 | mutants 2 of 2 at both levels | 020, 023 | met |
-| sky130 reference | same RTL, macros and clock-gate cell | checks pass: 120 clock gates on sdlclkp (each with its enable logic), 68 sky130 SRAM macros against 20 IHP, 32,407 flops on IHP; 135,768 sky130 cells against 161,029 IHP cells without counted-out buffers (IHP synthesis netlists of the chain: the routed netlists are flat and carry no units) | 028, `2a1f43e` | met |
-| IHP against sky130 TPC stream | identical over one slot | 256 TPC words identical, cycles 48,963 to 1,084,400, on the routed netlists of runs 028 (partition) and 029 (top); the altered netlist fails as it should | 029, `d2209d6` | met |
-
+| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, whole run with `--record`; `--release`: SIGNOFF PASS, 30 checks, lock, goals and record compared | 031, `cfce0e7` | met |
+| partition setup and hold | 10.016 ns, slack at least 0 | slack 42 of 42; setup +0.595 ns, hold +0.085 ns | 031, `cfce0e7` | met |
+| partition electrical and clock pins | Liberty and SDC limits; clock edges 150 ps at typical; port registers within 500 ps of their mean | electrical 19 of 19, clocks 10 of 10 | 031, `cfce0e7` | met |
+| partition DRC, LVS, antennas, IR | clean; 2.0% static drop | drc 3 of 3, lvs 11 of 11, routing 6 of 6, antenna 1 of 1, ir 2 of 2 (0.078%) | 031, `cfce0e7` | met |
+| partition rtl against RTL | every register | rtl 7 of 7, the three finger rings compared by random runs (record 019) | 031, `cfce0e7` | met |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, whole run with `--record`, 1,882 s; `drc` without the kit's extra rules; `--release`: SIGNOFF PASS, 31 checks, lock, goals and record compared | 031, `cfce0e7` | met |
+| both levels from one `make signoff` on a clean checkout | SIGNOFF PASS at both levels | both PASS from an empty build folder, but in four make steps in one checkout (record 031) | 031, `cfce0e7` | open |
+| top setup and hold | 10.016 ns (`clk`), slack at least 0 | slack 42 of 42: setup +0.361 ns, hold +0.079 ns | 031, `cfce0e7` | met |
+| top routing, electrical, clocks, crossings | clean, no short; Liberty and SDC limits | routing 6 of 6, electrical 19 of 19, clocks 16 of 16, crossings 8 of 8; 0 router violations | 031, `cfce0e7` | met |
+| top gate-level bench, IR, LVS, DRC, rtl | as sign-off judges | gatesim 8 of 8, ir 2 of 2 (0.133%), lvs 10 of 10, drc 3 of 3 (main rules), rtl 6 of 6, levels 1 of 1 | 031, `cfce0e7` | met |
+| clock insertion over the four partitions | 5.1 ns | 4.339 ns at slow, 2.023 ns at fast (flat timing) | 031, `cfce0e7` | met |
+| clock skew over the four partitions | 0.7 ns | 0.518 ns at slow, 0.281 ns at fast (flat timing) | 031, `cfce0e7` | met |
+| top port flops of one interface | within 0.3 ns of their mean | every group, the widest 0.242 ns | 031, `cfce0e7` | met |
+| flat timing across the hierarchy | setup and hold at slow and fast, both modes | func: setup +0.272 ns at slow, hold +0.038 ns at fast; shift: setup +20.375 ns at slow, hold +0.038 ns at fast | 031, `cfce0e7` | met |
+| scan shift | every chain | partition: 4 chains of 1,585; top: 6 chains (6,340 four times, 6,963 and 88), each pattern back after exactly its length | 031, `cfce0e7` | met |
+| four-state run | no unknown control output after reset | all known over 8,000 cycles, final netlists | 031, `cfce0e7` | met |
+| reset crossings of the APB handshake | a write whole or absent, the port answering, after a reset at any edge | 4,854 runs pass; 3,097 of 9,021 fail on the RTL before the fix, as they should | 031, `cfce0e7` | met |
+| utilisation and channels | partition 50 to 70%, channels at most 40 um | partition 0.617 routed; channels 40.00 and 39.90 um | 031, `cfce0e7` | met |
+| die and partition outlines | locked goals | die 3,763.36 x 3,449.46 um, partition 1,650 x 1,542.24 um (`goals` passes at both levels) | 031, `cfce0e7` | met |
+| sample interval, TPC latency | 13 cycles, at most 13 | 13, 12 | 031, `cfce0e7` | met |
+| bench runs | at most 12, under 40 s together | 4 runs; 42 s (partition), 45 s (top), sign-off's notes; a note, not a failed check | 031, `cfce0e7` | open |
+| coverage | lines and branches 90% | coverage 3 of 3 at both levels | 031, `cfce0e7` | met |
+| mutants | 85% of 30, 70% of 20 | mutants 2 of 2 at both levels | 031, `cfce0e7` | met |
+| sky130 reference | same RTL, macros and clock-gate cell | checks pass: 120 clock gates on sdlclkp (each with its enable logic), 68 sky130 SRAM macros against 20 IHP, 32,411 flops on IHP; 135,642 sky130 cells against 160,996 IHP cells without counted-out buffers (IHP synthesis netlists: the routed netlists are flat and carry no units) | 031, `cfce0e7` | met |
+| IHP against sky130 TPC stream | identical over one slot | 256 TPC words identical, edges 48,963 to 1,084,404, on run 031's routed netlists of both levels (2,643 s); the altered netlist fails as it should | 031, `cfce0e7` | met |
 
 ### Closed in this state
 
-- Both levels sign off from the chain's databases: the partition of run
-  028 (`--record` and `--release`) and the top of run 029 (`--record`),
-  `drc` at the top on the kit's main rules.
-- Flat timing in both modes at slow and fast on those netlists (run 029):
-  the ECO now holds paths from input ports to 0.21 ns in the flow's view,
-  since flat timing measures the port budgets from the mean arrival over
-  all registers, partitions' included, 0.145 ns earlier at fast (record
-  029).
-- The clock skew over the four partitions (0.498 ns), the insertion
-  (4.318 ns), and the spread of the top's port flop groups (the widest
-  0.274 ns), measured by flat timing on the routed netlists (R17, R18).
+- Both levels sign off from run 031's databases with `--record`, `drc` at
+  the top on the kit's main rules, after the top's RTL change for R25.
+- Reset crossings of the APB handshake (R25): `core_ready` changes only
+  at `pclk` edges and `presetn` clears the core side only at `clk`
+  edges. `make ci` runs the reset crossing bench (`tests/unit/reset_cross`,
+  every capture that differs between a reset just before and just after
+  the edge, with short pulses) and its case on the RTL before the fix,
+  which must fail.
+- Flat timing in both modes at slow and fast, the clock skew over the four
+  partitions (0.518 ns), the insertion (4.339 ns) and the spread of the
+  top's port flop groups (the widest 0.242 ns), on run 031's routed
+  netlists (R17, R18, R24).
 - Scan shift through all six chains, the four-state run, utilisation and
   channels, the sky130 cell table, the TPC stream comparison and the
-  hand-off views, on the final netlists and databases of runs 028 and 029
-  (record 029).
+  hand-off views, on run 031's final netlists and databases.
 - The partition's `rtl` check pairs every register but the three finger
   rings, which synthesis folds into wider memory words (R19).
 
 ### Open
 
-- One uninterrupted `make signoff` on a clean checkout, and release 1.0:
-  run 028's chain ran in two parts with a stop between them, its top's
-  patch and ECO stages were changed while it ran, and run 029 ran the
-  ECO and what follows again in that checkout. Run 030, one chain at
-  `d2209d6` without a stop or a change, reached the top's GDS (the same
-  layout as run 029's) in 5 h 22 min; its top sign-off, own checks, TPC
-  comparison and hand-off views had not ended when this state was
-  recorded, and no release run has read its top. It goes on from the
-  top's GDS with `make signoff` in its checkout.
+- One uninterrupted `make signoff` on a clean checkout: run 031 started
+  from an empty build folder but ran as four make steps in one checkout,
+  with commits of tests and documents between them (no change to the
+  RTL, the flow or the constraints after the top's synthesis). Run 030
+  had been one chain without a stop at `d2209d6`, but was stopped after
+  the top's GDS. On this machine the partition took 65 minutes to GDS and
+  the top 96 more, and the top's sign-off run 31 minutes (run 031).
+- Two weaknesses of the handshake after R25's fix, found by reasoning and
+  not shown by a run (design review, section 'Reset-domain crossings'): a
+  `presetn` that reaches `link_req` and the slave's state on either side
+  of a `pclk` edge leaves a short request pulse with request fields loaded
+  in part, which can be decoded only if two synchronisers resolve the
+  wrong way at the same `clk` edge; and a late `cfg_ack` from an access
+  that `presetn` abandoned, which the specified clocks rule out. The reset
+  crossing bench cannot represent a caught short pulse.
 - The top's `drc` has run without the kit's extra rules since run 022.
-- Bench time: 101 s and 97 s for the four runs against 40 s (a note of
-  sign-off's, not a failed check). Verilator runs the bench at about
+- Bench time: 42 s (partition) and 45 s (top) for the four runs against
+  40 s in run 031 on this machine, 101 s and 97 s on the earlier one (a
+  note of sign-off's, not a failed check). Verilator runs the bench at about
   320 us of chip time a second (partition run 020's logs), so one 10 ms
   radio frame takes about 31 s: the workload run covers a frame and a slot
   (11 ms, 37 s) and the overflow run two frames (20 ms, 65 s), which its
@@ -141,8 +141,9 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 - Folding the routine repairs into their stages: the partition's ECO still
   routes everything again, and the patch, the clock stage and the top's
   ECO repair what routing moved (records 024, 025, 028). A chain from a
-  clean checkout takes about seven hours.
-- CI time: 1,407 s on commit `17a0363` (aim 1,200 s). Nearly all of it
+  clean checkout took about seven hours on the earlier machine and about
+  three on this one (run 031).
+- CI time: 1,161 s on a clean checkout of commit `72c19ae` on this machine, beside both levels' release runs (aim 1,200 s); 1,407 s on commit `17a0363` on the earlier machine. Nearly all of it
   is sign-off's `mutants` at both levels, whose bench runs set its
   length; see bench time above.
 
@@ -154,7 +155,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
   of colliding requests
 - [doc/floorplan.rst](doc/floorplan.rst): floorplan, outlines, clocking and
   power
-- [doc/design_review.rst](doc/design_review.rst): review findings R1 to R24
+- [doc/design_review.rst](doc/design_review.rst): review findings R1 to R25
   and the runs that cover them
 - [doc/integration.rst](doc/integration.rst): integration notes for chip
   integration (outline, pins, clocks, budgets, resets, scan, power, views);
@@ -192,7 +193,10 @@ The test command that CI runs (`.ci/run`) is
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the partition's flow through placement with its scan chains
 stitched, the floorplan and scan check (with its four bad cases, which must
-fail), and `signoff run --early` at both levels. It took 23 minutes (1,393 s) on a
+fail), `signoff run --early` at both levels, and the reset crossing bench
+with its case on the RTL before R25's fix, which must fail. It took 19
+minutes (1,161 s) on a clean checkout of commit `72c19ae` on a faster
+machine beside both levels' release runs, and 23 minutes (1,393 s) on a
 clean checkout of commit `1bf67aa` with an empty HOME (15 cores, with no
 other run beside it), 25 minutes (1,529 s) on commit `6c98243` beside
 both levels' sign-off runs, 27 minutes (1,630 s) on commit `c0c7270`
