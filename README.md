@@ -170,7 +170,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | `rtl/ihp`, `rtl/sky130` | memory and clock-gate wrappers for each kit |
 | `model/` | reference model (SystemVerilog classes) |
 | `tb/` | self-checking top-level testbench |
-| `tests/unit/` | unit benches of the partition datapath and the top |
+| `tests/unit/` | unit benches of the partition datapath, the top and the reset crossings of the APB handshake |
 | `tests/cases/` | bad inputs of the project's own checks, the model's self-test |
 | `tests/gate/`, `tests/xprop/` | benches of the scan shift, the TPC comparison and the four-state run |
 | `flow/` | synthesis configurations, constraints (`flow/sdc`), Tcl stages of both levels, make fragments |
