@@ -387,8 +387,8 @@ are ignored, and an APB access completes with ``pslverr`` and no effect.
 Samples at the first two ``clk`` edges after ``rst_n`` rises are ignored,
 because the top's synchroniser still holds the core in reset, and the next
 sample is reference sample 0. The partitions start with the first
-``samp_frame``. The sample buffer is not cleared, so
-a finger reads unwritten words until 254 chips after that sample. The
+``samp_frame``. The sample buffer is not cleared, so a finger reads
+unwritten words until 254 chips after that sample. The
 first frame of a user whose frame boundary falls before round 254 (an
 offset of 38,146 or more) is therefore undefined. ``pclk`` and the APB
 side run on unchanged.
@@ -405,10 +405,9 @@ cycles (60 ns) after ``rst_n`` falls and ends up to 2 ``clk`` and 5
 core's acknowledge, and otherwise with ``pslverr`` and no effect. An access
 that starts before the core's reset ends for the APB port completes with
 ``pslverr`` and no effect, and the first access after it is served
-normally. Its data
-and error bit are held in registers without reset, which load only while
-the core side works on an access, so the reset cannot change them while the
-APB side takes them.
+normally. The answer's data and error bit are held in registers without
+reset, which load only while the core side works on an access, so the
+reset cannot change them while the APB side takes them.
 
 ``presetn`` clears the APB side only. It is also synchronised into
 ``clk`` by two synchronisers in series. The first holds a pulse of any
@@ -417,8 +416,7 @@ side of the request and acknowledge handshake at the third or fourth
 ``clk`` edge after ``presetn`` falls, and drops a register response in
 flight. A write that the core has decoded by then has taken effect in
 full, one that it has not is lost, and the APB side sees no response for
-either. Samples, soft symbols,
-TPC and TFCI run on unchanged.
+either. Samples, soft symbols, TPC and TFCI run on unchanged.
 
 The handshake is reset as one unit. After its own reset each side waits
 until it sees the other side's handshake signal low before it starts a
