@@ -452,7 +452,10 @@ The block expects this sequence:
 
 #. ``scan_en`` and ``test_mode`` are low whenever the block runs.
 #. ``rst_n`` and ``presetn`` may be asserted in either order, with or
-   without running clocks, because the clears are asynchronous.
+   without running clocks, because the clears are asynchronous. The first
+   synchroniser of each crossing keeps a reset asserted while the other
+   clock is stopped, and it acts at that clock's first edges, so
+   ``presetn`` clears the core side of the handshake once ``clk`` runs.
 #. Each release passes its synchronisers, so ``clk`` must run for the core
    to leave reset and ``pclk`` (and ``clk``) for the APB side.
 #. The first APB access after ``rst_n`` starts once the core's reset has
