@@ -95,8 +95,8 @@ middle of its east edge. Users on these ports are local (0 to 3).
    ==================== ===== ====== ==================================================
 
 The top sends at most one ``cfg_`` request at a time and waits for its
-response. An APB access takes 6 ``pclk`` cycles to a top register and 8
-or 9 to a partition register, depending on the phase of the clocks, and 2
+response. An APB access takes 6 or 7 ``pclk`` cycles to a top register
+and 8 or 9 to a partition register, depending on the phase of the clocks, and 2
 while the core is in reset. It first waits for the previous access's
 handshake to return to idle, which adds up to 3 cycles when it is set up
 within 2 cycles of the previous access's end, and up to 5 for the first
