@@ -12,7 +12,8 @@ to 019 (section 'Clock spread and register names' below), and R20 from
 run 021's flat timing (section 'Liberty revision' below). R21 to R23 come
 from the partitions of runs 024 to 026 (section 'Clock balance on routed
 wires' below), R24 from run 028's flat timing (section 'Port budgets
-in two views' below), and R25 from a reading of the APB handshake's resets
+in two views' below), R25 from a reading of the APB handshake's resets
+and R26 from a simulation of R25's fix with short ``rst_n`` pulses
 (section 'Reset-domain crossings' below). Each finding below was shown with a concrete failing
 case. The fixes of R1 to R11 are part of :doc:`spec` and :doc:`floorplan`,
 and each of those findings has a run that covers it. From R12 on, a fix
@@ -359,15 +360,34 @@ until a run covers it. Bench runs are named by their ``+test=`` argument.
        ``clk`` edges, so a SIR target, ``SCRATCH`` or a broadcast
        partition write could be applied in part.
      - high
-     - ``core_ready`` passes a second ``pclk`` synchroniser
-       (``u_core_ready_sync``), and ``presetn`` reaches the core side as a
-       synchronous clear through a second ``clk`` synchroniser
-       (``u_link_sync``). The first synchroniser of each pair holds a
-       reset of any length for a whole period of the clock that samples it.
+     - ``core_ready`` leaves a ``pclk`` synchroniser
+       (``u_core_ready_sync``), so it changes only at ``pclk`` edges, and
+       ``presetn`` reaches the core side as a synchronous clear through a
+       second ``clk`` synchroniser (``u_link_sync``). The first ``clk``
+       synchroniser holds a ``presetn`` pulse of any length for a whole
+       ``clk`` period, and ``link_up`` holds the core's reset until the APB
+       side has seen it (R26).
      - bench ``tests/unit/reset_cross`` (two copies of the top, every
        capture that differs between a reset just before and just after
        the edge, short pulses) passes, and fails on the RTL before the fix
        (``tests/cases/reset_cross``); sign-off bench ``resets``
+   * - R26
+     - After an ``rst_n`` pulse of a few ns on R25's RTL, the APB side
+       started a write of ``SCRATCH`` on its old view of ``core_ready`` and
+       aborted it with ``pslverr`` one ``pclk`` edge later, but the core
+       side had already left reset and carried it out. Its late
+       acknowledge answered the next access, and each access that followed
+       at once then took its predecessor's answer.
+     - high
+     - After ``rst_n`` the core side takes no request until it sees the
+       APB side's idle flag (``link_idle``, raised one ``pclk`` edge after
+       ``core_ready`` was low) with the request low, and no sooner than the
+       seventh ``clk`` edge after its reset ends. Only then does it set
+       ``link_up``, from which ``core_ready`` comes. ``presetn`` leaves
+       ``link_up`` set.
+     - bench ``tests/unit/reset_pulse`` passes, and fails on R25's RTL
+       (``tests/cases/reset_pulse``); bench ``tests/unit/reset_cross``;
+       sign-off bench ``resets``
 
 The outline part of R6 is covered by the outlines derived in
 :doc:`floorplan` from the frozen RTL (runs 007 and 008). R4 needs flat
@@ -766,3 +786,22 @@ Two weaknesses remain, both found by reasoning and not shown by a run.
   four ``pclk`` cycles after ``presetn`` rises, well after the few ``clk``
   cycles of a partition's answer, so this cannot happen at the specified
   clocks.
+
+R26 came from a simulation of R25's fix with ``rst_n`` pulses of a few ns
+that fall just after the ``pclk`` edge at which the APB side starts an
+access. The APB side aborts a transfer once it sees the core's reset, and
+the core side, out of reset again, may already hold that request. That
+breaks the four-phase handshake, and nothing on the APB side can tell
+whether it happened. The core side therefore takes no request after
+``rst_n`` until the APB side reports through ``link_idle`` that it has
+seen the reset, after which it aborts nothing.
+
+The count of seven ``clk`` edges covers a second pulse. If the APB side
+sees the ``link_up`` of a first reset and starts a transfer while a
+second reset has already cleared ``link_up``, the core side still sees the
+first reset's ``link_idle`` for up to two ``pclk`` and two ``clk`` periods
+(60 ns) after the second reset begins. Seven edges after the release take
+at least 80 ns. The argument rests on the specified clocks (``pclk`` at
+50 MHz). At the same clocks the count alone also outlasts the APB side's
+reaction to a single pulse, so the idle flag decides only at a slower
+``pclk``, which the bench in ``tests/unit/reset_pulse`` runs as well.

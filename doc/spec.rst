@@ -393,14 +393,20 @@ first frame of a user whose frame boundary falls before round 254 (an
 offset of 38,146 or more) is therefore undefined. ``pclk`` and the APB
 side run on unchanged.
 
-The APB side learns of the core's reset through the core's reset
-synchroniser (two ``clk`` cycles) and two synchronisers in series in
-``pclk`` (four ``pclk`` cycles). The first holds a reset of any length for
-at least one ``pclk`` period, and the second passes it on at ``pclk``
-edges, so the APB side sees the core's reset begin and end only at its own
-clock edges. For the APB port the core's reset begins up to 3 ``pclk``
-cycles (60 ns) after ``rst_n`` falls and ends up to 2 ``clk`` and 5
-``pclk`` cycles (120 ns) after ``rst_n`` rises. An access in flight when
+The APB side learns of the core's reset from the core side of the
+handshake. ``rst_n`` clears its ready flag (``link_up``) at once, and a
+synchroniser passes the flag to ``pclk`` as ``core_ready``. At the
+``pclk`` edge after one at which ``core_ready`` was low, the APB side has
+answered or aborted any access in flight, and it raises its idle flag
+(``link_idle``). The core side sets ``link_up`` again only when it sees
+that flag through a ``clk`` synchroniser, with the request low, and no
+sooner than the seventh ``clk`` edge after its reset synchroniser
+releases. A request that the APB side starts on its old view of
+``core_ready`` and then aborts is therefore never taken. The wait of seven
+edges lets an idle flag left from an earlier, short reset fall first. For
+the APB port the core's reset begins up to 2 ``pclk`` cycles (40 ns)
+after ``rst_n`` falls and ends up to 9 ``clk`` and 2 ``pclk`` cycles
+(130 ns) after ``rst_n`` rises. An access in flight when
 ``rst_n`` falls completes with its answer if the APB side has seen the
 core's acknowledge, and otherwise with ``pslverr`` and no effect. An access
 that starts before the core's reset ends for the APB port completes with
@@ -416,7 +422,8 @@ side of the request and acknowledge handshake at the third or fourth
 ``clk`` edge after ``presetn`` falls, and drops a register response in
 flight. A write that the core has decoded by then has taken effect in
 full, one that it has not is lost, and the APB side sees no response for
-either. Samples, soft symbols, TPC and TFCI run on unchanged.
+either. ``presetn`` leaves ``link_up`` set, so the first access after it
+is not refused. Samples, soft symbols, TPC and TFCI run on unchanged.
 
 The handshake is reset as one unit. After its own reset each side waits
 until it sees the other side's handshake signal low before it starts a
@@ -439,7 +446,8 @@ Changes after the freeze
 Five changes were made after the freeze, each for a failure in the top's
 whole sign-off run of run 012 or for the review of those changes
 (R9 to R11 in :doc:`design_review`). A sixth closes two reset-domain
-crossings of the APB handshake (R25).
+crossings of the APB handshake (R25), and a seventh a case of a short
+``rst_n`` pulse that the sixth opened (R26).
 
 * Every clock gate is held open while its domain's reset is asserted
   (``rst_n`` of ``rake_clock_gate``, in both kits' wrappers). In the
@@ -465,9 +473,13 @@ crossings of the APB handshake (R25).
 * The APB slave's request registers load only when a transfer starts.
   Their clock gate is now open during reset, so without the condition
   they followed ``paddr`` and ``pwdata`` while ``presetn`` was low.
-* The core's reset reaches the APB side through a second ``pclk``
-  synchroniser, and ``presetn`` reaches the core side of the handshake
-  through a second ``clk`` synchroniser as a synchronous clear. Before, a
+* The core's reset reaches the APB side only at ``pclk`` edges, and
+  ``presetn`` reaches the core side of the handshake through a second
+  ``clk`` synchroniser as a synchronous clear. Before, a
   reset asserted between two edges of the other clock changed a signal
   that several of that clock's registers sampled, which could hang the
   APB port after ``rst_n`` or apply a write in part after ``presetn``.
+* After ``rst_n`` the core side takes no request until the APB side has
+  seen the reset (``link_up``, ``link_idle``), because after a pulse of a
+  few ns it carried out a write that the APB side had aborted with
+  ``pslverr``, and its late acknowledge answered the next access.

@@ -62,13 +62,8 @@ reason = "the top's own flops join the chains in the flow after synthesis"
 # APB HANDSHAKE
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_core.link_ack", "u_apb_slave.link_req"]
-reason = "the request and its acknowledge each pass two flip-flops on the receiving clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset.u_core_sync.stage[1]"]
-reason = "the synchronised core reset clears u_core_state_sync alone, whose output stays low for at least one pclk period and reaches the APB side only through u_core_ready_sync, so core_ready changes at pclk edges"
+from = ["u_apb_core.link_ack", "u_apb_slave.link_req", "u_apb_core.link_up", "u_apb_slave.link_idle"]
+reason = "the request, its acknowledge and the two flags of the handshake's reset each pass two flip-flops on the receiving clock"
 
 [[crossing]]
 scheme = "qualified"

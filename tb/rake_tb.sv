@@ -856,9 +856,9 @@ module rake_tb;
   // its setup phase in the cycle after it is called.
   task automatic wait_apb_reset_end();
     real reset_end;
-    reset_end = core_release_ns + 2.0 * period_ns + 5.0 * 2.0 * PCLK_HALF;
+    reset_end = core_release_ns + 9.0 * period_ns + 2.0 * 2.0 * PCLK_HALF;
     @(posedge pclk);
-    while ($realtime + 2.0 * 2.0 * PCLK_HALF <= reset_end)
+    while ($realtime < reset_end)
       @(posedge pclk);
   endtask
 

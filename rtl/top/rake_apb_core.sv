@@ -16,6 +16,8 @@ module rake_apb_core
   output logic                                link_ack,
   output logic [31:0]                         link_rdata,
   output logic                                link_err,
+  input  logic                                link_idle,
+  output logic                                link_up,
 
   // PARTITION REGISTER BUS
   output logic [PARTS-1:0]                    cfg_issue,
@@ -36,6 +38,7 @@ module rake_apb_core
   input  logic [9:0]                          tfci_done_data
 );
 
+  localparam int ARM_EDGES = 6;
   localparam logic [31:0] ID_VALUE = 32'h5241_4B45;
   localparam logic [31:0] INFO_VALUE = {19'd0, 5'(FINGERS), 4'd0, 4'(PATHS_PER_USER)};
 
@@ -49,6 +52,8 @@ module rake_apb_core
 
   state_t                 state;
   logic                   req_seen;
+  logic                   idle_seen;
+  logic [2:0]             arm_count;
   logic                   start;
   logic                   transfer_clk;
   logic                   request_write;
@@ -88,6 +93,34 @@ module rake_apb_core
   );
 
   assign start = state == IDLE && req_seen;
+
+  // RESET HANDSHAKE
+  // After rst_n the APB side can still start a transfer on its old view of link_up and abort it
+  // once it sees link_up low. The core side therefore takes no request until link_idle shows that
+  // the APB side has seen the reset. The count lets an idle flag left from an earlier short reset
+  // fall first, which can take up to two pclk and two clk periods after this reset begins.
+  // presetn clears both sides and leaves link_up set.
+  rake_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_idle_sync (
+    .clk   (clk),
+    .rst_n (link_rst_n),
+    .d     (link_idle),
+    .q     (idle_seen)
+  );
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      link_up <= 1'b0;
+      arm_count <= '0;
+    end else if (!link_up) begin
+      if (arm_count != 3'(ARM_EDGES)) begin
+        arm_count <= arm_count + 3'd1;
+      end else if (idle_seen && !req_seen) begin
+        link_up <= 1'b1;
+      end
+    end
+  end
 
   // TRANSFER CLOCK
   rake_clock_gate u_gate_transfer (
@@ -144,7 +177,7 @@ module rake_apb_core
 
       unique case (state)
         ARM: begin
-          if (!req_seen) begin
+          if (link_up && !req_seen) begin
             state <= IDLE;
           end
         end

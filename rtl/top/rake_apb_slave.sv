@@ -22,7 +22,8 @@ module rake_apb_slave (
   output logic [31:0] link_wdata,
   input  logic        link_ack,
   input  logic [31:0] link_rdata,
-  input  logic        link_err
+  input  logic        link_err,
+  output logic        link_idle
 );
 
   typedef enum logic [1:0] {
@@ -90,6 +91,18 @@ module rake_apb_slave (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // IDLE FLAG
+  // Set at the edge after one at which core_ready was low. By that edge an access in WAIT has been
+  // answered or aborted, so the request is low and stays low until the flag falls again. The core
+  // side takes no request after its reset until it has seen the flag.
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_idle <= 1'b1;
+    end else begin
+      link_idle <= !core_ready;
     end
   end
 

@@ -49,6 +49,8 @@ module rake_top
   logic                   link_rst_n;
   logic                   link_clear;
   logic                   core_ready;
+  logic                   link_up;
+  logic                   link_idle;
 
   // BROADCAST
   logic                   bcast_valid;
@@ -136,6 +138,7 @@ module rake_top
     .rst_n      (rst_n),
     .presetn    (presetn),
     .test_mode  (test_mode),
+    .link_up    (link_up),
     .core_rst_n (core_rst_n),
     .apb_rst_n  (apb_rst_n),
     .link_rst_n (link_rst_n),
@@ -175,7 +178,8 @@ module rake_top
     .link_wdata (link_wdata),
     .link_ack   (link_ack),
     .link_rdata (link_rdata),
-    .link_err   (link_err)
+    .link_err   (link_err),
+    .link_idle  (link_idle)
   );
 
   // RESPONSE JOINS
@@ -209,6 +213,8 @@ module rake_top
     .link_ack       (link_ack),
     .link_rdata     (link_rdata),
     .link_err       (link_err),
+    .link_idle      (link_idle),
+    .link_up        (link_up),
     .cfg_issue      (cfg_issue),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),

@@ -5,19 +5,19 @@ module rake_top_reset (
   input  logic rst_n,
   input  logic presetn,
   input  logic test_mode,
+  input  logic link_up,         // clk, the core side of the APB handshake takes requests
 
   output logic core_rst_n,      // clk, all core registers and the partitions
   output logic apb_rst_n,       // pclk, APB side
   output logic link_rst_n,      // clk, asynchronous clear of the core side of the APB handshake
   output logic link_clear,      // clk, synchronous clear of the core side of the APB handshake
-  output logic core_ready       // pclk, the core is out of reset
+  output logic core_ready       // pclk, the core side takes requests
 );
 
   logic core_sync_n;
   logic apb_sync_n;
   logic apb_core_sync_n;
   logic apb_core_seen_n;
-  logic core_state_n;
 
   // CORE RESET
   rake_sync u_core_sync (
@@ -65,22 +65,12 @@ module rake_top_reset (
   assign link_clear = !test_mode && !apb_core_seen_n;
 
   // CORE STATE IN PCLK
-  // core_rst_n clears u_core_state_sync at once and holds its output low until the second pclk
-  // edge after its release, so a core reset of any length is kept for at least one pclk period.
-  // u_core_ready_sync passes it on at pclk edges, so core_ready changes only at a pclk edge.
-  rake_sync u_core_state_sync (
-    .clk   (pclk),
-    .rst_n (core_rst_n),
-    .d     (1'b1),
-    .q     (core_state_n)
-  );
-
   rake_sync #(
     .RESET_VALUE (1'b0)
   ) u_core_ready_sync (
     .clk   (pclk),
     .rst_n (apb_rst_n),
-    .d     (core_state_n),
+    .d     (link_up),
     .q     (core_ready)
   );
 
