@@ -22,17 +22,37 @@ for tool in verilator xargs awk; do
 done
 
 # STRUCTURE
-# The register list names the synchronisers that this RTL has.
+# The register list names the handshake registers that this RTL has.
 defines=()
+if grep -q 'u_core_state_sync' "$rtl/top/rake_top_reset.sv"; then
+  defines+=(-DCORE_STATE_SYNC)
+fi
 if grep -q 'u_core_ready_sync' "$rtl/top/rake_top_reset.sv"; then
   defines+=(-DCORE_READY_SYNC)
 fi
 if grep -q 'u_link_sync' "$rtl/top/rake_top_reset.sv"; then
   defines+=(-DLINK_SYNC)
 fi
+if grep -q 'u_idle_sync' "$rtl/top/rake_apb_core.sv"; then
+  defines+=(-DIDLE_SYNC)
+fi
+if grep -Eq 'link_up[[:space:]]*<=' "$rtl/top/rake_apb_core.sv"; then
+  defines+=(-DLINK_UP)
+fi
+if grep -Eq 'link_idle[[:space:]]*<=' "$rtl/top/rake_apb_slave.sv"; then
+  defines+=(-DLINK_IDLE)
+fi
+
+# A synchroniser that the list does not name would go unprobed.
+for name in $(grep -how 'u_[a-z_]*_sync' "$rtl"/top/rake_top_reset.sv "$rtl"/top/rake_apb_*.sv | sort -u); do
+  if ! grep -Eq "[(.]$name\.stage," "$root/tests/unit/reset_cross/tb_reset_cross.sv"; then
+    echo "FAIL: $name not found in the register list of the bench"
+    exit 1
+  fi
+done
 
 # BUILD
-echo "$(verilator --version), RTL $rtl"
+echo "$(verilator --version), RTL $rtl, ${defines[*]}"
 start=$(date +%s)
 if ! verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style "${defines[@]}" \
     --top-module tb_reset_cross --Mdir "$build/obj" -o tb_reset_cross \

@@ -206,7 +206,9 @@ module tb_reset_cross;
 `ifdef LINK_SYNC
     `PROBE(u_reset.u_link_sync.stage, 1'b0)
 `endif
+`ifdef CORE_STATE_SYNC
     `PROBE(u_reset.u_core_state_sync.stage, 1'b0)
+`endif
 `ifdef CORE_READY_SYNC
     `PROBE(u_reset.u_core_ready_sync.stage, 1'b0)
 `endif
@@ -221,6 +223,9 @@ module tb_reset_cross;
     `PROBE(u_apb_slave.link_addr, 1'b0)
     `PROBE(u_apb_slave.link_wdata, 1'b0)
     `PROBE(u_apb_slave.u_ack_sync.stage, 1'b0)
+`ifdef LINK_IDLE
+    `PROBE(u_apb_slave.link_idle, 1'b0)
+`endif
     `PROBE(u_apb_slave.u_gate_request.u_gate.enable, 1'b1)
 
     // CORE SIDE
@@ -229,6 +234,13 @@ module tb_reset_cross;
     `PROBE(u_apb_core.cfg_issue, 1'b0)
     `PROBE(u_apb_core.pending, 1'b0)
     `PROBE(u_apb_core.u_req_sync.stage, 1'b0)
+`ifdef IDLE_SYNC
+    `PROBE(u_apb_core.u_idle_sync.stage, 1'b0)
+`endif
+`ifdef LINK_UP
+    `PROBE(u_apb_core.link_up, 1'b0)
+    `PROBE(u_apb_core.arm_count, 1'b0)
+`endif
     `PROBE(u_apb_core.request_write, 1'b0)
     `PROBE(u_apb_core.request_addr, 1'b0)
     `PROBE(u_apb_core.request_wdata, 1'b0)
@@ -556,6 +568,19 @@ module tb_reset_cross;
     if (dut_a.cfg_issue != '0 || dut_a.u_apb_core.pending != '0 || dut_a.part_cfg_req != '0) begin
       fail({"register bus busy ", when});
     end
+    if (!dut_a.core_ready) begin
+      fail({"core_ready low ", when});
+    end
+`ifdef LINK_UP
+    if (!dut_a.u_apb_core.link_up) begin
+      fail({"link_up low ", when});
+    end
+`endif
+`ifdef LINK_IDLE
+    if (dut_a.u_apb_slave.link_idle) begin
+      fail({"link_idle high ", when});
+    end
+`endif
   endtask
 
   // SCENARIO
@@ -765,6 +790,11 @@ module tb_reset_cross;
 `ifdef LINK_SYNC
     if (!core_reset && !pclk_edge && !captured("u_reset.u_link_sync.stage", 64'h1)) begin
       fail("no capture in the first stage of u_link_sync");
+    end
+`endif
+`ifdef IDLE_SYNC
+    if (!core_reset && !pclk_edge && !captured("u_apb_core.u_idle_sync.stage", 64'h1)) begin
+      fail("no capture in the first stage of u_idle_sync");
     end
 `endif
   endtask
