@@ -435,8 +435,8 @@ ports straight to the clears.
        ignored, because the top's synchroniser still holds the core in
        reset, and the next sample is reference sample 0. For the APB port
        the core's reset begins up to 2 ``pclk`` cycles (40 ns) after
-       ``rst_n`` falls and ends up to 9 ``clk`` and 2 ``pclk`` cycles
-       (130 ns) after ``rst_n`` rises, and an access that starts before
+       ``rst_n`` falls and ends up to 10 ``clk`` and 2 ``pclk`` cycles
+       (140 ns) after ``rst_n`` rises, and an access that starts before
        then completes with ``pslverr``.
    * - ``presetn``
      - The APB side is cleared. In ``clk`` it clears the core side of the
@@ -459,7 +459,7 @@ The block expects this sequence:
 #. Each release passes its synchronisers, so ``clk`` must run for the core
    to leave reset and ``pclk`` (and ``clk``) for the APB side.
 #. The first APB access after ``rst_n`` starts once the core's reset has
-   ended for the APB port (130 ns, see the table). An earlier access ends
+   ended for the APB port (140 ns, see the table). An earlier access ends
    with ``pslverr`` and no effect.
 #. Software writes the targets (``SIR_TARGET``), the pilot patterns
    (``PILOT``), the users' offsets and codes and the finger registers, and

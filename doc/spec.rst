@@ -403,10 +403,13 @@ that flag through a ``clk`` synchroniser, with the request low, and no
 sooner than the seventh ``clk`` edge after its reset synchroniser
 releases. A request that the APB side starts on its old view of
 ``core_ready`` and then aborts is therefore never taken. The wait of seven
-edges lets an idle flag left from an earlier, short reset fall first. For
+edges lets an idle flag left from an earlier, short reset fall first.
+The seventh edge after the release is the ninth after ``rst_n`` rises.
+After a pulse of a nanosecond or less the idle flag can be one edge late
+for it, and ``link_up`` is then set at the tenth. For
 the APB port the core's reset begins up to 2 ``pclk`` cycles (40 ns)
-after ``rst_n`` falls and ends up to 9 ``clk`` and 2 ``pclk`` cycles
-(130 ns) after ``rst_n`` rises. An access in flight when
+after ``rst_n`` falls and ends up to 10 ``clk`` and 2 ``pclk`` cycles
+(140 ns) after ``rst_n`` rises. An access in flight when
 ``rst_n`` falls completes with its answer if the APB side has seen the
 core's acknowledge, and otherwise with ``pslverr`` and no effect. An access
 that starts before the core's reset ends for the APB port completes with

@@ -851,14 +851,14 @@ module rake_tb;
     flush_expectations();
   endtask
 
-  // The core's reset ends for the APB port at most 2 clk and 5 pclk cycles after rst_n rises. The task
-  // returns one pclk cycle ahead of the first setup edge after that point, because apb_transfer drives
-  // its setup phase in the cycle after it is called.
+  // The core's reset ends for the APB port at most 10 clk and 2 pclk cycles after rst_n rises. The task
+  // returns one pclk cycle ahead of the first setup edge at or after that point, because apb_transfer
+  // drives its setup phase in the cycle after it is called.
   task automatic wait_apb_reset_end();
     real reset_end;
-    reset_end = core_release_ns + 9.0 * period_ns + 2.0 * 2.0 * PCLK_HALF;
+    reset_end = core_release_ns + 10.0 * period_ns + 2.0 * 2.0 * PCLK_HALF;
     @(posedge pclk);
-    while ($realtime < reset_end)
+    while ($realtime + 2.0 * PCLK_HALF < reset_end)
       @(posedge pclk);
   endtask
 
