@@ -8,7 +8,7 @@ ifeq ($(MAKELEVEL),0)
 $(if $(shell python3 scripts/source_dates.py && echo ok),,$(error source_dates: the sources' dates could not be kept))
 endif
 
-.PHONY: ci check-source-dates check-reset-cross check-reset-cross-cases check-function check-function-part check-function-top check-early signoff-part signoff-top clean
+.PHONY: ci check-source-dates check-reset-cross check-reset-cross-cases check-reset-pulse check-reset-pulse-cases check-function check-function-part check-function-top check-early signoff-part signoff-top clean
 
 # FUNCTION
 check-function: check-function-part check-function-top
@@ -25,7 +25,7 @@ check-early: part-place top-synth
 	signoff run signoff/rake_top.toml -j $(JOBS) --early build/flow/rake_top/1_synth.v
 
 ci: check-function-part check-function-top part-place check-floorplan check-early check-source-dates \
-  check-reset-cross check-reset-cross-cases
+  check-reset-cross check-reset-cross-cases check-reset-pulse check-reset-pulse-cases
 
 # RESET CROSSINGS OF THE APB HANDSHAKE
 check-reset-cross:
@@ -33,6 +33,13 @@ check-reset-cross:
 
 check-reset-cross-cases:
 	tests/cases/reset_cross/run.sh build/cases/reset_cross
+
+# SHORT RST_N PULSES AT THE APB PORT
+check-reset-pulse:
+	tests/unit/reset_pulse/run.sh rtl build/unit_reset_pulse
+
+check-reset-pulse-cases:
+	tests/cases/reset_pulse/run.sh build/cases/reset_pulse
 
 check-source-dates:
 	tests/cases/source_dates/run.sh

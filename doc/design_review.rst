@@ -805,3 +805,24 @@ at least 80 ns. The argument rests on the specified clocks (``pclk`` at
 50 MHz). At the same clocks the count alone also outlasts the APB side's
 reaction to a single pulse, so the idle flag decides only at a slower
 ``pclk``, which the bench in ``tests/unit/reset_pulse`` runs as well.
+
+That bench drives one copy of the top with the partition stub. It sweeps
+12 ``clk`` phases, the fall from 0.5 to 10 ns after the ``pclk`` edges
+around an access's start, pulses of 0.5 to 14 ns, accesses that start at
+once or wait for the previous handshake, cut writes, reads and partition
+accesses, a second pulse 0 to 40 ns after ``link_up`` rises, and ``pclk``
+at 80 and 120 ns. It checks every answer at the ports against a model of
+``SCRATCH`` and one partition word. Its limits:
+
+* A count of 3 to 5 edges passes it as well as 6. At 50 MHz ``pclk`` a
+  count of 3 is the smallest that is safe, and 0 to 2 fail in the
+  second-pulse sweep, so 6 leaves three edges of margin that no run
+  measures.
+* A second pulse with ``pclk`` at 40 ns (25 MHz) failed 24 of 3,528 runs
+  in a trial sweep with a write refused and taken. The count's argument
+  needs a ``pclk`` period under three ``clk`` periods, so the sweep is not
+  part of the bench, and the specification's 50 MHz ``pclk`` is a
+  condition of the fix.
+* Gate delays are not modelled, so the bench checks the end of the reset
+  against 9 ``clk`` and 2 ``pclk`` cycles, one ``clk`` cycle inside the
+  specification's figure.
