@@ -403,7 +403,8 @@ that flag through a ``clk`` synchroniser, with the request low, and no
 sooner than the seventh ``clk`` edge after its reset synchroniser
 releases. A request that the APB side starts on its old view of
 ``core_ready`` and then aborts is therefore never taken. The wait of seven
-edges lets an idle flag left from an earlier, short reset fall first.
+edges lets an idle flag left from an earlier, short reset fall first,
+which holds for a ``pclk`` period under three ``clk`` periods.
 The seventh edge after the release is the ninth after ``rst_n`` rises.
 After a pulse of a nanosecond or less the idle flag can be one edge late
 for it, and ``link_up`` is then set at the tenth. For
