@@ -11,14 +11,15 @@ pair, ``VDD`` and ``VSS``. Ports and registers are specified in
 :doc:`floorplan`.
 
 Each figure below names the run that produced it (records in
-``runs/``). The current state is run 031, which built both levels from an
-empty build folder after the top's RTL change for the reset crossings of
-the APB handshake (commit ``f23850f``). Its partition equals run 028's.
+``runs/``). The current state is run 032, which rebuilt the top after its
+RTL change for short ``rst_n`` pulses at the APB port (commit
+``ff773d1``) and kept run 031's partition, which equals run 028's.
 Each level has a SIGNOFF PASS from its own whole run, and every own check
 passes on them. The README gives the verdicts. Figures from runs 018 to
 023 are of earlier states. Pins and outline did not change since run 018
-(the pin orders written from run 031 are the same), and the scan chains
-gained the four synchroniser flops of commit ``f23850f``. A figure that
+(the pin orders written from run 032 are the same), and the scan chains
+gained the four synchroniser flops of commit ``f23850f`` and the flags and
+count of commit ``ff773d1``. A figure that
 misses its limit or has not been measured on this state is marked open.
 
 Outline
@@ -258,44 +259,44 @@ partitions, both measured from the ``clk`` pin by the project's flat timing chec
      - state
    * - insertion over the partitions' registers, slow
      - 5.1 ns
-     - 4.339 ns
-     - 031
+     - 4.286 ns
+     - 032
      - met
    * - skew over the partitions' registers, slow
      - 0.7 ns
-     - 0.518 ns (25,360 registers, arrivals 3.573 to 4.092 ns)
-     - 031
+     - 0.498 ns (25,360 registers, arrivals 3.544 to 4.042 ns)
+     - 032
      - met
    * - insertion and skew, fast
      - 5.1 ns, 0.7 ns
-     - 2.023 ns and 0.281 ns
-     - 031
+     - 1.994 ns and 0.264 ns
+     - 032
      - met
    * - insertion and skew at the top's clock stage, slow (placement
        estimates)
      - 5.1 ns, 0.7 ns
      - 4.112 ns and 0.507 ns
-     - 031
+     - 032
      - estimate
    * - top registers against the partitions' mean arrival at the clock
        stage
      - none
-     - -0.141 to +0.160 ns at slow, -0.068 to +0.072 ns at fast
-     - 031
+     - -0.192 to +0.153 ns at slow, -0.103 to +0.087 ns at fast
+     - 032
      - estimate
    * - register clock pins of one partition behind its ``clk`` pin, slow
        (views)
      - none
      - 2.299 to 2.805 ns, mean 2.527 ns
-     - 031
+     - 032
      - final partition
    * - top port flops of one interface against their mean, slow
      - 0.3 ns
-     - every group, the widest 0.242 ns
-     - 031
+     - every group, the widest 0.232 ns
+     - 032
      - met
 
-These are the figures of run 031's routed state, read by flat timing with
+These are the figures of run 032's routed state, read by flat timing with
 the kit's Liberty revision 0.1.4. The tree's estimates at the clock stage
 are from ``build/flow/rake_top/4_cts.rpt`` of the same run.
 
@@ -500,25 +501,25 @@ location after global placement.
      - clk
      - chain ``i`` of ``u_part0``, ``u_part1``, ``u_part2`` and
        ``u_part3``, in that order
-     - 6,340 flops each (4 x 1,585, run 031)
+     - 6,340 flops each (4 x 1,585, run 032)
    * - 4
      - ``scan_in[4]`` to ``scan_out[4]``
      - clk
      - the top's flops on ``clk``, once round the bands
-     - 6,963 flops (run 031)
+     - 6,969 flops (run 032)
    * - 5
      - ``scan_in[5]`` to ``scan_out[5]``
      - pclk
      - the APB side's flops
-     - 88 flops (run 031)
+     - 87 flops (run 032)
 
-Run 031 traced 32,411 flops on the six chains of the routed netlists, none
+Run 032 traced 32,416 flops on the six chains of the routed netlists, none
 without scan (``make check-scan-top``). Run 012 had 32,167; the registers
 added to the top after the freeze make the difference.
 
 Shifting needs ``scan_en`` and ``test_mode`` at 1, ``rst_n`` and
 ``presetn`` at 1, and both clocks at 25 MHz. At 40 ns the longest chain of
-run 031 (6,963 flops) takes 278.52 us to load.
+run 032 (6,969 flops) takes 278.76 us to load.
 
 .. list-table:: Scan shift results (``make check-scan-part``, ``check-scan-top``)
    :header-rows: 1
@@ -530,12 +531,12 @@ run 031 (6,963 flops) takes 278.52 us to load.
      - state
    * - routed partition of run 031
      - 4 chains, each pattern back after exactly 1,585 cycles
-     - 031
+     - 032
      - met
-   * - routed top of run 031 with that partition
+   * - routed top of run 032 with that partition
      - 6 chains, each pattern back after exactly its length (6,340 four
-       times, 6,963 and 88 cycles), 7,011 bits checked a chain
-     - 031
+       times, 6,969 and 87 cycles), 7,017 bits checked a chain
+     - 032
      - met
 
 Note that only ``func`` and ``shift`` are constrained. Capture with
@@ -579,13 +580,13 @@ The millivolt figures are the shares of 1.20 V.
      - 2.0%
      - 24 mV
      - pass: 0.076% on ``VDD``, 0.078% (0.94 mV) on ``VSS``
-     - 031
+     - 032
    * - rake_top
      - 1.0%
      - 12 mV
-     - pass: 0.077% on ``VDD``, 0.133% (1.6 mV) on ``VSS``, with the
+     - pass: 0.077% on ``VDD``, 0.144% (1.7 mV) on ``VSS``, with the
        partition of run 031
-     - 031
+     - 032
    * - block
      - 3.0%
      - 36 mV
@@ -602,8 +603,8 @@ block's budget.
    ============== ========== ================= =====
    level          power      current at 1.20 V run
    ============== ========== ================= =====
-   one partition  24.01 mW   20.0 mA           031
-   whole block    105.94 mW  88.3 mA           031
+   one partition  24.01 mW   20.0 mA           032
+   whole block    106.38 mW  88.7 mA           032
    ============== ========== ================= =====
 
 The currents are power over 1.20 V. Both powers are estimates, because the
@@ -624,11 +625,10 @@ that lists each file:
 * SDC for ``func`` and ``shift``.
 
 The same is written for ``rake_part``, and the sky130 netlists and their
-cell table come with them. In run 031 (``make signoff`` at commit
-``cfce0e7``, on the final databases of both levels) the target wrote 27
-files and read them back: the LEF and Liberty files load in OpenROAD and
+cell table come with them. In run 032 (``make signoff``, on the final
+databases of both levels) the target wrote 27 files and read them back: the LEF and Liberty files load in OpenROAD and
 OpenSTA, the GDS files stream in KLayout, and the IHP and sky130 netlists
-link. The manifest names the commit with ``-dirty``, because
+link. The manifest names commit ``ed5594c`` with ``-dirty``, because
 ``runs/signoff.csv`` had just been rewritten by the sign-off runs. Every timing
 view of this state, and every one that the top's flow read, was written
 with the kit's Liberty revision 0.1.4.
@@ -668,7 +668,7 @@ abstract models:
   from the partition's extraction, one corner a session. Paths inside
   the partitions are not in the top's slack, and only our flat timing
   across both netlists and their SPEF files times the whole.
-* The top of run 031 was placed, clocked and routed with the views of
+* The top of run 032 was placed, clocked and routed with the views of
   the final partition of run 031, the views that its sign-off read too.
 * Power and IR drop are computed at the typical corner and are estimates,
   as above.
@@ -682,9 +682,10 @@ Open items
 No figure of the current state misses its limit, and ``signoff/pending``
 is empty. What is open:
 
-* Run 031 built both levels from an empty build folder, but in four make
-  steps in one checkout rather than one ``make signoff`` (README).
-* Flat hold at fast leaves +0.038 ns (run 031), the least margin of the
-  state.
+* Run 032 rebuilt the top with ``make top-final`` and then ran ``make
+  signoff`` in run 031's build folder, rather than one ``make signoff``
+  on a clean checkout (README).
+* Flat hold at fast leaves +0.053 ns and flat setup at slow +0.089 ns
+  (run 032), the least margins of the state.
 * The top's ``drc`` runs the kit's main rules, not its extra ones (run
   022).

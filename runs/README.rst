@@ -77,6 +77,10 @@ record says otherwise. Clocks are ideal until the clock tree is built.
                                 (PASS)
    031   rake_top     cfce0e7   GDS, sign-off      +0.361   0.000    +0.079  0         0     skew 0.518 ns
                                 (PASS)
+   032   rake_part    c44289c   sign-off of 031    +0.595   0.000    +0.085  0         0     0.617 utilisation
+                                (PASS)
+   032   rake_top     c44289c   GDS, sign-off      +0.205   0.000    +0.064  0         0     skew 0.498 ns
+                                (PASS)
    ===== ============ ========= ================== ======== ======== ======= ========= ===== ==================
 
 Run 031: sign-off's figures, with the skew from flat timing.
@@ -135,3 +139,4 @@ violations; sign-off's drc passed on the top's GDS of both runs (record
 * :doc:`029_eco_port_hold`
 * :doc:`030_clean_chain`
 * :doc:`031_reset_crossings`
+* :doc:`032_reset_pulse`

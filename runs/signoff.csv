@@ -15,16 +15,16 @@ rake_part,timed_endpoints,29764
 rake_part,wire_length_um,2.2361e+06
 rake_top,bench_sample_interval_cycles,13
 rake_top,bench_tpc_latency_cycles,12
-rake_top,cell_area_um2,821477
+rake_top,cell_area_um2,822288
 rake_top,core_area_um2,1.2847e+07
 rake_top,die_area_um2,1.29816e+07
-rake_top,excepted_endpoints,374
+rake_top,excepted_endpoints,386
 rake_top,exceptions,10
-rake_top,hold_slack_ns,0.078874
+rake_top,hold_slack_ns,0.064344
 rake_top,max_delays_ns,50.016
 rake_top,period_ns,10.016
-rake_top,power_mw,105.936
-rake_top,setup_slack_ns,0.360946
-rake_top,synth_cells,28887
-rake_top,timed_endpoints,30544
-rake_top,wire_length_um,4.58406e+06
+rake_top,power_mw,106.378
+rake_top,setup_slack_ns,0.205241
+rake_top,synth_cells,29079
+rake_top,timed_endpoints,30576
+rake_top,wire_length_um,4.59084e+06

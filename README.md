@@ -8,35 +8,36 @@ identical hardened partitions (`rake_part`, four users each) under a top
 (`rake_top`), with 20 SRAM macros, and it is kept synthesisable on sky130hd
 as the reference.
 
-<img src="runs/pictures/rake_top_final_031.png" alt="Routed top" width="320">
+<img src="runs/pictures/rake_top_final_032.png" alt="Routed top" width="320">
 
-The routed top of run 031: the four partitions (grey), the TFCI and TPC
+The routed top of run 032: the four partitions (grey), the TFCI and TPC
 units in the north band, the sample and symbol ports' units in the west and
 east bands, and the APB side and registers in the south band.
 
-Both levels sign off from run 031, each in a whole run with `--record`,
+Both levels sign off from run 032, each in a whole run with `--record`,
 and every own check passes on its final netlists and databases, flat
-timing in both modes at slow and fast included. Run 031 built both levels
-from an empty build folder after the top's RTL changed at commit
-`f23850f` (the APB handshake's reset crossings, design review R25). It
-ran as four make steps in one checkout (`make part-final`, `make
-top-final`, the partition's sign-off, then `make signoff` from the top's
-GDS on), so the state has not come out of one uninterrupted `make
-signoff` (see Open). The RTL was frozen at commit `43f3d31` and changed
-after that for the failures of the top's sign-off run 012 and for R25
-(listed with their reasons in the specification's section on the
-freeze).
+timing in both modes at slow and fast included. Run 032 rebuilt the top
+after its RTL changed at commit `ff773d1` (the APB handshake after short
+`rst_n` pulses, design review R26), in the build folder of run 031, whose
+partition it kept, since the partition's inputs are unchanged. It ran as
+`make top-final` and then `make signoff`, which ran both levels' sign-off
+again, so the state has not come out of one uninterrupted `make signoff`
+on a clean checkout (see Open). The RTL was frozen at commit `43f3d31` and
+changed after that for the failures of the top's sign-off run 012, for
+R25 and for R26 (listed with their reasons in the specification's section
+on the freeze).
 
-- `rake_part`: **SIGNOFF PASS** (run 031, commit `cfce0e7`, partition inputs unchanged since run 028): 29 checks passed with `--record`, slack 42 of 42 (setup +0.595 ns, hold +0.085 ns), power 24.01 mW, IR 0.078% (limit 2%). The `--release` run after it passed 30 checks with the lock, the goals and the record compared.
-- `rake_top`: **SIGNOFF PASS** (run 031, commit `cfce0e7`, RTL of `f23850f`): 30 checks with `--record` in 1,882 s, slack 42 of 42 (setup +0.361 ns, hold +0.079 ns), power 105.94 mW, IR 0.133% (limit 1%); `drc` on the kit's main rules without the extra ones (`[decks] extra_rules = false`, as a release run does at over 10,000 cells; on run 018's GDS the extra latch-up deck had not ended in four hours, record 018). The `--release` run after it passed 31 checks with the lock, the goals and the record compared.
+- `rake_part`: **SIGNOFF PASS** (run 032, commit `c44289c`, partition inputs unchanged since run 028, layout of run 031): 29 checks passed with `--record`, slack 42 of 42 (setup +0.595 ns, hold +0.085 ns), power 24.01 mW, IR 0.078% (limit 2%). The `--release` run after it passed 30 checks with the lock, the goals and the record compared.
+- `rake_top`: **SIGNOFF PASS** (run 032, commit `c44289c`, RTL of `ff773d1`): 30 checks with `--record`, slack 42 of 42 (setup +0.205 ns, hold +0.064 ns), power 106.38 mW, IR 0.144% (limit 1%); `drc` on the kit's main rules without the extra ones (`[decks] extra_rules = false`, as a release run does at over 10,000 cells; on run 018's GDS the extra latch-up deck had not ended in four hours, record 018). The `--release` run after it passed 31 checks with the lock, the goals and the record compared.
 
-The project's own checks on the final netlists of run 031: scan shift
+The project's own checks on the final netlists of run 032: scan shift
 through all six top chains and the four partition chains, the four-state
-run, utilisation (0.617) and channels, clock insertion (4.339 ns) and skew
-over the four partitions (0.518 ns against 0.7), the spread of every group
-of the top's port flops (the widest 0.242 ns), flat timing (func setup
-+0.272 ns at slow, hold +0.038 ns at fast in both modes), the reset
-crossing bench (4,854 runs) and its case on the RTL before R25's fix.
+run, utilisation (0.617) and channels, clock insertion (4.286 ns) and skew
+over the four partitions (0.498 ns against 0.7), the spread of every group
+of the top's port flops (the widest 0.232 ns), flat timing (func setup
++0.089 ns at slow, hold +0.053 ns at fast in both modes), the reset
+crossing bench (5,430 runs) and the reset pulse bench (27,722 runs), each
+with its case on the RTL before its fix.
 `signoff/pending` is empty; what is open is listed below.
 
 ## Targets and results
@@ -47,61 +48,76 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, whole run with `--record`; `--release`: SIGNOFF PASS, 30 checks, lock, goals and record compared | 031, `cfce0e7` | met |
-| partition setup and hold | 10.016 ns, slack at least 0 | slack 42 of 42; setup +0.595 ns, hold +0.085 ns | 031, `cfce0e7` | met |
-| partition electrical and clock pins | Liberty and SDC limits; clock edges 150 ps at typical; port registers within 500 ps of their mean | electrical 19 of 19, clocks 10 of 10 | 031, `cfce0e7` | met |
-| partition DRC, LVS, antennas, IR | clean; 2.0% static drop | drc 3 of 3, lvs 11 of 11, routing 6 of 6, antenna 1 of 1, ir 2 of 2 (0.078%) | 031, `cfce0e7` | met |
-| partition rtl against RTL | every register | rtl 7 of 7, the three finger rings compared by random runs (record 019) | 031, `cfce0e7` | met |
-| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, whole run with `--record`, 1,882 s; `drc` without the kit's extra rules; `--release`: SIGNOFF PASS, 31 checks, lock, goals and record compared | 031, `cfce0e7` | met |
-| both levels from one `make signoff` on a clean checkout | SIGNOFF PASS at both levels | both PASS from an empty build folder, but in four make steps in one checkout (record 031) | 031, `cfce0e7` | open |
-| top setup and hold | 10.016 ns (`clk`), slack at least 0 | slack 42 of 42: setup +0.361 ns, hold +0.079 ns | 031, `cfce0e7` | met |
-| top routing, electrical, clocks, crossings | clean, no short; Liberty and SDC limits | routing 6 of 6, electrical 19 of 19, clocks 16 of 16, crossings 8 of 8; 0 router violations | 031, `cfce0e7` | met |
-| top gate-level bench, IR, LVS, DRC, rtl | as sign-off judges | gatesim 8 of 8, ir 2 of 2 (0.133%), lvs 10 of 10, drc 3 of 3 (main rules), rtl 6 of 6, levels 1 of 1 | 031, `cfce0e7` | met |
-| clock insertion over the four partitions | 5.1 ns | 4.339 ns at slow, 2.023 ns at fast (flat timing) | 031, `cfce0e7` | met |
-| clock skew over the four partitions | 0.7 ns | 0.518 ns at slow, 0.281 ns at fast (flat timing) | 031, `cfce0e7` | met |
-| top port flops of one interface | within 0.3 ns of their mean | every group, the widest 0.242 ns | 031, `cfce0e7` | met |
-| flat timing across the hierarchy | setup and hold at slow and fast, both modes | func: setup +0.272 ns at slow, hold +0.038 ns at fast; shift: setup +20.375 ns at slow, hold +0.038 ns at fast | 031, `cfce0e7` | met |
-| scan shift | every chain | partition: 4 chains of 1,585; top: 6 chains (6,340 four times, 6,963 and 88), each pattern back after exactly its length | 031, `cfce0e7` | met |
-| four-state run | no unknown control output after reset | all known over 8,000 cycles, final netlists | 031, `cfce0e7` | met |
-| reset crossings of the APB handshake | a write whole or absent, the port answering, after a reset at any edge | 4,854 runs pass; 3,097 of 9,021 fail on the RTL before the fix, as they should | 031, `cfce0e7` | met |
-| utilisation and channels | partition 50 to 70%, channels at most 40 um | partition 0.617 routed; channels 40.00 and 39.90 um | 031, `cfce0e7` | met |
-| die and partition outlines | locked goals | die 3,763.36 x 3,449.46 um, partition 1,650 x 1,542.24 um (`goals` passes at both levels) | 031, `cfce0e7` | met |
-| sample interval, TPC latency | 13 cycles, at most 13 | 13, 12 | 031, `cfce0e7` | met |
-| bench runs | at most 12, under 40 s together | 4 runs; 42 s (partition), 45 s (top), sign-off's notes; a note, not a failed check | 031, `cfce0e7` | open |
-| coverage | lines and branches 90% | coverage 3 of 3 at both levels | 031, `cfce0e7` | met |
-| mutants | 85% of 30, 70% of 20 | mutants 2 of 2 at both levels | 031, `cfce0e7` | met |
-| sky130 reference | same RTL, macros and clock-gate cell | checks pass: 120 clock gates on sdlclkp (each with its enable logic), 68 sky130 SRAM macros against 20 IHP, 32,411 flops on IHP; 135,642 sky130 cells against 160,996 IHP cells without counted-out buffers (IHP synthesis netlists: the routed netlists are flat and carry no units) | 031, `cfce0e7` | met |
-| IHP against sky130 TPC stream | identical over one slot | 256 TPC words identical, edges 48,963 to 1,084,404, on run 031's routed netlists of both levels (2,643 s); the altered netlist fails as it should | 031, `cfce0e7` | met |
+| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, whole run with `--record`; `--release`: SIGNOFF PASS, 30 checks, lock, goals and record compared | 032, `c44289c` | met |
+| partition setup and hold | 10.016 ns, slack at least 0 | slack 42 of 42; setup +0.595 ns, hold +0.085 ns | 032, `c44289c` | met |
+| partition electrical and clock pins | Liberty and SDC limits; clock edges 150 ps at typical; port registers within 500 ps of their mean | electrical 19 of 19, clocks 10 of 10 | 032, `c44289c` | met |
+| partition DRC, LVS, antennas, IR | clean; 2.0% static drop | drc 3 of 3, lvs 11 of 11, routing 6 of 6, antenna 1 of 1, ir 2 of 2 (0.078%) | 032, `c44289c` | met |
+| partition rtl against RTL | every register | rtl 7 of 7, the three finger rings compared by random runs (record 019) | 032, `c44289c` | met |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, whole run with `--record`, 2,076 s; `drc` without the kit's extra rules; `--release`: SIGNOFF PASS, 31 checks, lock, goals and record compared | 032, `c44289c` | met |
+| both levels from one `make signoff` on a clean checkout | SIGNOFF PASS at both levels | both PASS, but the top in two make steps in run 031's build folder, with run 031's partition layout (record 032) | 032, `c44289c` | open |
+| top setup and hold | 10.016 ns (`clk`), slack at least 0 | slack 42 of 42: setup +0.205 ns, hold +0.064 ns | 032, `c44289c` | met |
+| top routing, electrical, clocks, crossings | clean, no short; Liberty and SDC limits | routing 6 of 6, electrical 19 of 19, clocks 16 of 16, crossings 7 of 7; 0 router violations | 032, `c44289c` | met |
+| top gate-level bench, IR, LVS, DRC, rtl | as sign-off judges | gatesim 8 of 8, ir 2 of 2 (0.144%), lvs 10 of 10, drc 3 of 3 (main rules), rtl 6 of 6, levels 1 of 1 | 032, `c44289c` | met |
+| clock insertion over the four partitions | 5.1 ns | 4.286 ns at slow, 1.994 ns at fast (flat timing) | 032, `c44289c` | met |
+| clock skew over the four partitions | 0.7 ns | 0.498 ns at slow, 0.264 ns at fast (flat timing) | 032, `c44289c` | met |
+| top port flops of one interface | within 0.3 ns of their mean | every group, the widest 0.232 ns | 032, `c44289c` | met |
+| flat timing across the hierarchy | setup and hold at slow and fast, both modes | func: setup +0.089 ns at slow, hold +0.053 ns at fast; shift: setup +20.865 ns at slow, hold +0.053 ns at fast | 032, `c44289c` | met |
+| scan shift | every chain | partition: 4 chains of 1,585; top: 6 chains (6,340 four times, 6,969 and 87), each pattern back after exactly its length | 032, `c44289c` | met |
+| four-state run | no unknown control output after reset | all known over 8,000 cycles, final netlists | 032, `c44289c` | met |
+| reset crossings of the APB handshake | a write whole or absent, the port answering, after a reset at any edge | 5,430 runs pass; 4,065 of 10,335 fail on the RTL before R25's fix, as they should | 032, `c44289c` | met |
+| short `rst_n` pulses at the APB port | a refused access has no effect and every answer is the access's own, for a pulse of any length at any phase | 27,722 runs pass (pulses 0.5 to 14 ns, a second pulse, `pclk` at 50 MHz, 12.5 and 8.3 MHz); 4,268 fail on the RTL before R26's fix, as they should | 032, `c44289c` | met |
+| utilisation and channels | partition 50 to 70%, channels at most 40 um | partition 0.617 routed; channels 40.00 and 39.90 um | 032, `c44289c` | met |
+| die and partition outlines | locked goals | die 3,763.36 x 3,449.46 um, partition 1,650 x 1,542.24 um (`goals` passes at both levels) | 032, `c44289c` | met |
+| sample interval, TPC latency | 13 cycles, at most 13 | 13, 12 | 032, `c44289c` | met |
+| bench runs | at most 12, under 40 s together | 4 runs; 48 s at the partition (sign-off's note); no note at the top in run 032's sign-off run, 53 s in `make check-function-top` beside the top's flow; a note, not a failed check | 032, `c44289c` | open |
+| coverage | lines and branches 90% | coverage 3 of 3 at both levels | 032, `c44289c` | met |
+| mutants | 85% of 30, 70% of 20 | mutants 2 of 2 at both levels | 032, `c44289c` | met |
+| sky130 reference | same RTL, macros and clock-gate cell | checks pass: 120 clock gates on sdlclkp (each with its enable logic), 68 sky130 SRAM macros against 20 IHP, 32,416 flops on IHP; 135,656 sky130 cells against 161,176 IHP cells without counted-out buffers (IHP synthesis netlists: the routed netlists are flat and carry no units) | 032, `c44289c` | met |
+| IHP against sky130 TPC stream | identical over one slot | 256 TPC words identical, edges 48,963 to 1,084,408, on run 032's routed netlists of both levels (2,965 s); the altered netlist fails as it should | 032, `c44289c` | met |
 
 ### Closed in this state
 
-- Both levels sign off from run 031's databases with `--record`, `drc` at
-  the top on the kit's main rules, after the top's RTL change for R25.
+- Both levels sign off from run 032's databases with `--record`, `drc` at
+  the top on the kit's main rules, after the top's RTL change for R26.
+- Short `rst_n` pulses at the APB port (R26): the core side takes no
+  request after `rst_n` until the APB side reports that it has seen the
+  reset, so a refused access has no effect and no late acknowledge
+  answers a later access. `make ci` runs the reset pulse bench
+  (`tests/unit/reset_pulse`) and its case on R25's RTL, which must fail.
 - Reset crossings of the APB handshake (R25): `core_ready` changes only
   at `pclk` edges and `presetn` clears the core side only at `clk`
   edges. `make ci` runs the reset crossing bench (`tests/unit/reset_cross`,
   every capture that differs between a reset just before and just after
-  the edge, with short pulses) and its case on the RTL before the fix,
+  the edge, with short pulses) and its case on the RTL before that fix,
   which must fail.
 - Flat timing in both modes at slow and fast, the clock skew over the four
-  partitions (0.518 ns), the insertion (4.339 ns) and the spread of the
-  top's port flop groups (the widest 0.242 ns), on run 031's routed
+  partitions (0.498 ns), the insertion (4.286 ns) and the spread of the
+  top's port flop groups (the widest 0.232 ns), on run 032's routed
   netlists (R17, R18, R24).
 - Scan shift through all six chains, the four-state run, utilisation and
   channels, the sky130 cell table, the TPC stream comparison and the
-  hand-off views, on run 031's final netlists and databases.
+  hand-off views, on run 032's final netlists and databases.
 - The partition's `rtl` check pairs every register but the three finger
   rings, which synthesis folds into wider memory words (R19).
 
 ### Open
 
-- One uninterrupted `make signoff` on a clean checkout: run 031 started
-  from an empty build folder but ran as four make steps in one checkout,
-  with commits of tests and documents between them (no change to the
-  RTL, the flow or the constraints after the top's synthesis). Run 030
-  had been one chain without a stop at `d2209d6`, but was stopped after
-  the top's GDS. On this machine the partition took 65 minutes to GDS and
-  the top 96 more, and the top's sign-off run 31 minutes (run 031).
+- One uninterrupted `make signoff` on a clean checkout: run 032 built the
+  top with `make top-final` in run 031's build folder, on the working
+  tree that `ff773d1` committed, and then ran `make signoff`, which took
+  both levels' flows as built and ran both sign-off runs and the checks.
+  Nothing in the RTL, the flow or the constraints changed after the top's
+  synthesis. Run 031 had built both levels from an empty build folder in
+  four make steps. On this machine the partition takes 65 minutes to GDS
+  and the top 80 to 96 more, and the top's sign-off run 35 minutes
+  (runs 031 and 032).
+- Limits of R26's fix (design review, section 'Reset-domain crossings'):
+  the count of seven `clk` edges that covers a second `rst_n` pulse rests
+  on `pclk` at its specified 50 MHz (a period under three `clk` periods);
+  a trial sweep with `pclk` at 25 MHz failed 24 of 3,528 second-pulse
+  runs. The reset pulse bench cannot tell a count of 3 to 5 from 6, and
+  it models no gate delays, so it checks the end of the core's reset at
+  130 ns against the specification's 140 ns.
 - Two weaknesses of the handshake after R25's fix, found by reasoning and
   not shown by a run (design review, section 'Reset-domain crossings'): a
   `presetn` that reaches `link_req` and the slave's state on either side
@@ -111,8 +127,9 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
   that `presetn` abandoned, which the specified clocks rule out. The reset
   crossing bench cannot represent a caught short pulse.
 - The top's `drc` has run without the kit's extra rules since run 022.
-- Bench time: 42 s (partition) and 45 s (top) for the four runs against
-  40 s in run 031 on this machine, 101 s and 97 s on the earlier one (a
+- Bench time: 48 s at the partition for the four runs against 40 s in
+  run 032 on this machine (the top's sign-off run gave no note; 42 s and
+  45 s in run 031), 101 s and 97 s on the earlier one (a
   note of sign-off's, not a failed check). Verilator runs the bench at about
   320 us of chip time a second (partition run 020's logs), so one 10 ms
   radio frame takes about 31 s: the workload run covers a frame and a slot
@@ -143,7 +160,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
   ECO repair what routing moved (records 024, 025, 028). A chain from a
   clean checkout took about seven hours on the earlier machine and about
   three on this one (run 031).
-- CI time: 1,161 s on a clean checkout of commit `72c19ae` on this machine, beside both levels' release runs (aim 1,200 s); 1,407 s on commit `17a0363` on the earlier machine. Nearly all of it
+- CI time: 1,282 s on a clean checkout of commit `ed5594c` on this machine, beside both levels' sign-off runs and checks (aim 1,200 s); 1,161 s on commit `72c19ae` beside both release runs; 1,407 s on commit `17a0363` on the earlier machine. Nearly all of it
   is sign-off's `mutants` at both levels, whose bench runs set its
   length; see bench time above.
 
@@ -155,7 +172,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
   of colliding requests
 - [doc/floorplan.rst](doc/floorplan.rst): floorplan, outlines, clocking and
   power
-- [doc/design_review.rst](doc/design_review.rst): review findings R1 to R25
+- [doc/design_review.rst](doc/design_review.rst): review findings R1 to R26
   and the runs that cover them
 - [doc/integration.rst](doc/integration.rst): integration notes for chip
   integration (outline, pins, clocks, budgets, resets, scan, power, views);
@@ -170,7 +187,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
 | `rtl/ihp`, `rtl/sky130` | memory and clock-gate wrappers for each kit |
 | `model/` | reference model (SystemVerilog classes) |
 | `tb/` | self-checking top-level testbench |
-| `tests/unit/` | unit benches of the partition datapath, the top and the reset crossings of the APB handshake |
+| `tests/unit/` | unit benches of the partition datapath, the top, the reset crossings of the APB handshake and short `rst_n` pulses at the APB port |
 | `tests/cases/` | bad inputs of the project's own checks, the model's self-test |
 | `tests/gate/`, `tests/xprop/` | benches of the scan shift, the TPC comparison and the four-state run |
 | `flow/` | synthesis configurations, constraints (`flow/sdc`), Tcl stages of both levels, make fragments |
@@ -193,10 +210,13 @@ The test command that CI runs (`.ci/run`) is
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the partition's flow through placement with its scan chains
 stitched, the floorplan and scan check (with its four bad cases, which must
-fail), `signoff run --early` at both levels, and the reset crossing bench
-with its case on the RTL before R25's fix, which must fail. It took 19
-minutes (1,161 s) on a clean checkout of commit `72c19ae` on a faster
-machine beside both levels' release runs, and 23 minutes (1,393 s) on a
+fail), `signoff run --early` at both levels, the reset crossing bench
+with its case on the RTL before R25's fix and the reset pulse bench with
+its case on the RTL before R26's fix, each case of which must fail. It
+took 21 minutes (1,282 s) on a clean checkout of commit `ed5594c` beside
+both levels' sign-off runs and own checks (load about 23 on 15 cores),
+19 minutes (1,161 s) on commit `72c19ae` beside both levels' release
+runs, and 23 minutes (1,393 s) on a
 clean checkout of commit `1bf67aa` with an empty HOME (15 cores, with no
 other run beside it), 25 minutes (1,529 s) on commit `6c98243` beside
 both levels' sign-off runs, 27 minutes (1,630 s) on commit `c0c7270`
