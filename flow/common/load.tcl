@@ -85,3 +85,111 @@ proc utilisation {} {
   set area [areas]
   return [expr {[dict get $area cells] / ([dict get $area core] - [dict get $area macros])}]
 }
+
+# ANTENNA DIODES
+# check_antennas sees neither the wires nor the gates inside a hardened block, so a wire that meets
+# one is protected at its pin: each such pin keeps a diode, or a driver, that its net joins within
+# diode_reach um, where the short wire between them lies on the lowest metals.
+set diode_cell sg13g2_antennanp
+set diode_reach 25.0
+
+proc pin_protected {iterm} {
+  global diode_cell diode_reach
+  set net [$iterm getNet]
+  set reach [expr {$diode_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  lassign [$iterm getAvgXY] found x y
+  foreach other [$net getITerms] {
+    set master [[$other getInst] getMaster]
+    if {[$master isBlock] || !([$master getName] eq $diode_cell || [$other isOutputSignal])} {
+      continue
+    }
+    lassign [$other getAvgXY] found other_x other_y
+    if {abs($other_x - $x) + abs($other_y - $y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Signal pins on the near side of a block: its inputs and, with outputs set, the cells its outputs drive.
+proc block_edge_pins {outputs} {
+  global diode_cell
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *CLK* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend pins $iterm
+      } elseif {$outputs && [$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set master [[$load getInst] getMaster]
+          if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne $diode_cell} {
+            lappend pins $load
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Gate pins behind the input ports, clocks aside.
+proc input_port_pins {} {
+  global diode_cell
+  set pins {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set master [[$load getInst] getMaster]
+      if {[$load isInputSignal] && [$master getName] ne $diode_cell} {
+        lappend pins $load
+      }
+    }
+  }
+  return $pins
+}
+
+# A new diode stands on its pin, in the pin's group if it has one, and the legaliser moves it to
+# the nearest free site.
+proc add_pin_diodes {pins prefix} {
+  global diode_cell
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $diode_cell]
+  set added 0
+  foreach iterm $pins {
+    if {[pin_protected $iterm]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $master "${prefix}_$added"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    set group [[$iterm getInst] getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $diode
+    }
+    [$diode findITerm A] connect [$iterm getNet]
+    incr added
+  }
+  puts "add_pin_diodes: $added diodes added for [llength $pins] pins"
+  return $added
+}
+
+proc unprotected_pins {pins} {
+  set bare {}
+  foreach iterm $pins {
+    if {![pin_protected $iterm]} {
+      lappend bare [$iterm getName]
+    }
+  }
+  return $bare
+}

@@ -183,6 +183,7 @@ if {[llength $sink_pins]} {
 
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+add_pin_diodes [concat [block_edge_pins 0] [input_port_pins]] clock_patch_diode
 
 # PLACEMENT AND ROUTING
 # As in the patch: only added and resized cells move, and only their nets are routed again.

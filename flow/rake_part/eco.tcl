@@ -440,6 +440,9 @@ foreach inst $srams {
   }
 }
 puts "eco: $output_buffers SRAM outputs buffered, their loads spread over $eco_sram_output_span um"
+
+# DIODES
+add_pin_diodes [concat [block_edge_pins 0] [input_port_pins]] eco_diode
 set_dont_touch $clock_gates
 detailed_placement
 

@@ -34,6 +34,8 @@ foreach corner $::env(CORNERS) {
     [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
 }
 puts $channel [format "utilisation %.3f" [utilisation]]
+set bare [unprotected_pins [concat [block_edge_pins 0] [input_port_pins]]]
+puts $channel "pins without a diode or driver within $diode_reach um: [llength $bare] [lrange $bare 0 19]"
 close $channel
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_clock_skew >> $report

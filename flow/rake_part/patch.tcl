@@ -128,6 +128,7 @@ foreach inst $srams {
   }
 }
 puts "patch: $sram_buffers SRAM inputs buffered for their $eco_sram_input_slew ns edge"
+add_pin_diodes [concat [block_edge_pins 0] [input_port_pins]] patch_diode
 
 # PLACEMENT
 # Only the added and resized cells may move.

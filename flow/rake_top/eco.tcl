@@ -191,6 +191,7 @@ proc antenna_buffers {pins prefix} {
   }
 }
 antenna_buffers $antenna_pins eco_antenna
+add_pin_diodes [block_edge_pins 1] eco_diode
 puts "eco: [dict size $resize] cells resized, [llength $delays] delay cells, [llength $antenna_pins] antenna buffers"
 
 # PLACEMENT
@@ -255,6 +256,7 @@ for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
     }
   }
   antenna_buffers $pins eco_antenna_round${round}
+  add_pin_diodes [block_edge_pins 1] eco_diode_round$round
   join_bands
   detailed_placement
   set new_nets [dict create]

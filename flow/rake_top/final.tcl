@@ -37,6 +37,8 @@ foreach corner $::env(CORNERS) {
     [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
 }
 puts $channel [band_utilisation]
+set bare [unprotected_pins [block_edge_pins 1]]
+puts $channel "pins without a diode or driver within $diode_reach um: [llength $bare] [lrange $bare 0 19]"
 close $channel
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_clock_skew >> $report

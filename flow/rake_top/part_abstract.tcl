@@ -110,8 +110,24 @@ foreach obstructed $part_obstructed_layers {
 append obstructions "  END\n"
 
 regsub {  OBS\n.*?  END\n} $text $obstructions text
+
+# ANTENNA VALUES
+# The writer gives the pins no antenna values, so check_antennas at the top would count no gate
+# behind them. Each input gets a gate area of 0.06 um2, below the smallest input gate of the cell
+# library (0.0975 um2), and no diffusion: the top protects its own wires to the pin.
+set inputs 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] in {SIGNAL CLOCK}} {
+    incr inputs
+  }
+}
+set marked [regsub -all {(\n  PIN \S+\n    DIRECTION INPUT ;\n    USE (SIGNAL|CLOCK) ;\n)} $text "\\1    ANTENNAGATEAREA 0.06 ;\n" text]
+if {$marked != $inputs} {
+  error "part_abstract: antenna values on $marked input pins, the partition has $inputs"
+}
 set channel [open $lef w]
 puts -nonewline $channel $text
 close $channel
 puts "part_abstract: $lef, obstructions on [join $part_obstructed_layers {, }] over $outline,"
 puts "part_abstract: [llength $strips] strips open on $strip_layer with [llength $strip_shapes] shapes of the partition in them"
+puts "part_abstract: $marked input pins with a gate area"

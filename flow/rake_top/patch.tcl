@@ -227,6 +227,7 @@ puts "patch: [llength $diodes] antenna diodes"
 # A buffer that the repairs above added can make an upright crossing, which goes round as in the
 # route repair stage. Its nets are routed again below with the others on changed cells.
 detour_crossings $repeater_buffer
+add_pin_diodes [block_edge_pins 1] patch_diode
 
 # PLACEMENT
 set changed {}

@@ -8,39 +8,8 @@ set_routing_layers -signal [join $signal_layers -]
 # PARTITION ANTENNAS
 # The partitions' abstract carries no antenna values, so a wire across their edge can break the
 # rule while check_antennas passes. A diode goes beside each partition input and beside each top
-# gate that a partition drives.
-set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-set diodes 0
-proc add_diode {net x y} {
-  global block diode_master diodes
-  set diode [odb::dbInst_create $block $diode_master "partition_antenna_$diodes"]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  incr diodes
-}
-
-foreach {name place} $partition_places {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      add_diode $net $x $y
-    } else {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          lassign [$load getAvgXY] found x y
-          add_diode $net $x $y
-        }
-      }
-    }
-  }
-}
-puts "global_route: $diodes antenna diodes at the partitions"
+# gate that a partition drives, and again after repair for the pins that its buffers moved.
+add_pin_diodes [block_edge_pins 1] partition_antenna
 join_bands
 detour_crossings $repeater_buffer
 global_connect
@@ -68,6 +37,9 @@ join_bands
 if {[detour_crossings $repeater_buffer]} {
   estimate_parasitics -placement
   repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -setup_margin $setup_margin
+}
+if {[add_pin_diodes [block_edge_pins 1] repair_antenna]} {
+  join_bands
 }
 detailed_placement
 buffer_bare_ports $port_buffer
