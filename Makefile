@@ -25,7 +25,7 @@ check-early: part-place top-synth
 	signoff run signoff/rake_top.toml -j $(JOBS) --early build/flow/rake_top/1_synth.v
 
 ci: check-function-part check-function-top part-place check-floorplan check-early check-source-dates \
-  check-reset-cross check-reset-cross-cases check-reset-pulse check-reset-pulse-cases
+  check-reset-cross check-reset-cross-cases check-reset-pulse check-reset-pulse-cases check-antenna-gds-cases
 
 # RESET CROSSINGS OF THE APB HANDSHAKE
 check-reset-cross:

@@ -1,5 +1,6 @@
 .PHONY: check-own check-own-cases check-scan-part check-scan-top check-scan-cases check-xprop check-xprop-cases \
-  check-flat-timing check-flat-timing-synth check-flat-timing-cases check-utilisation check-utilisation-cases
+  check-flat-timing check-flat-timing-synth check-flat-timing-cases check-utilisation check-utilisation-cases \
+  check-antenna-gds check-antenna-gds-part check-antenna-gds-top check-antenna-gds-cases
 
 CHECKS = build/checks
 CHECK_PART_FINAL ?= build/flow/rake_part/6_final
@@ -12,9 +13,9 @@ CHECK_STA = sta -no_init -exit -threads 4
 CHECK_OPENROAD = openroad -exit -no_init -no_splash -threads 1
 CHECK_VERDICTS = grep -E '^(PASS|FAIL|NOTE|[a-z_]+:)'
 
-check-own: check-scan-part check-scan-top check-xprop check-flat-timing check-utilisation
+check-own: check-scan-part check-scan-top check-xprop check-flat-timing check-utilisation check-antenna-gds
 
-check-own-cases: check-scan-cases check-xprop-cases check-flat-timing-cases check-utilisation-cases
+check-own-cases: check-scan-cases check-xprop-cases check-flat-timing-cases check-utilisation-cases check-antenna-gds-cases
 
 # NETLISTS FROM DATABASES
 # Any stage's database can stand in for a final netlist, for example build/checks/rake_part_3_place.v.
@@ -75,3 +76,20 @@ check-utilisation:
 
 check-utilisation-cases:
 	tests/cases/utilisation/run.sh $(CHECK_PART_DB) $(CHECK_TOP_DB) $(CHECKS)/utilisation_cases
+
+# ANTENNAS IN THE GDS
+# A stricter copy of the kit's antenna deck on each level's GDS, with the wires and gates inside the
+# SRAMs and the partitions, which check_antennas and sign-off do not see.
+CHECK_PART_GDS ?= $(CHECK_PART_FINAL).gds
+CHECK_TOP_GDS ?= $(CHECK_TOP_FINAL).gds
+
+check-antenna-gds: check-antenna-gds-part check-antenna-gds-top
+
+check-antenna-gds-part:
+	scripts/antenna_gds.sh $(CHECK_PART_GDS) rake_part $(CHECKS)/antenna_part 4
+
+check-antenna-gds-top:
+	scripts/antenna_gds.sh $(CHECK_TOP_GDS) rake_top $(CHECKS)/antenna_top 4
+
+check-antenna-gds-cases:
+	tests/cases/antenna_gds/run.sh $(CHECKS)/antenna_gds_cases
