@@ -14,7 +14,8 @@ from the partitions of runs 024 to 026 (section 'Clock balance on routed
 wires' below), R24 from run 028's flat timing (section 'Port budgets
 in two views' below), R25 from a reading of the APB handshake's resets
 and R26 from a simulation of R25's fix with short ``rst_n`` pulses
-(section 'Reset-domain crossings' below). Each finding below was shown with a concrete failing
+(section 'Reset-domain crossings' below). R27 comes from a stricter
+antenna check of run 032's GDS (section 'Antennas at block edges' below). Each finding below was shown with a concrete failing
 case. The fixes of R1 to R11 are part of :doc:`spec` and :doc:`floorplan`,
 and each of those findings has a run that covers it. From R12 on, a fix
 that has not been made is our request, and the last column says 'open'
@@ -388,6 +389,23 @@ until a run covers it. Bench runs are named by their ``+test=`` argument.
      - bench ``tests/unit/reset_pulse`` passes, and fails on R25's RTL
        (``tests/cases/reset_pulse``); bench ``tests/unit/reset_cross``;
        sign-off bench ``resets``
+   * - R27
+     - Run 032's GDS broke the antenna rule where a wire meets a hardened
+       block: three address inputs of a symbol-buffer SRAM in the
+       partition (up to 262 against 200 on Metal4, the SRAM's own wire
+       included) and two partition scan inputs at the top (2,463 on
+       Metal4 and 364 on Metal3). ``check_antennas`` and sign-off's
+       ``antenna`` check passed, since they see neither the metal nor the
+       gates inside a macro.
+     - medium
+     - Every SRAM input, every gate behind a partition input port and, at
+       the top, every partition input and every gate that a partition
+       drives keeps a diode or a driver within 25 um on its net. Each
+       stage that adds cells after routing begins adds the missing ones.
+       The partition's abstract gives each input a gate area of
+       0.06 um2.
+     - own check ``antenna_gds`` on both levels' GDS (a stricter copy of
+       the kit's antenna deck) and its case (``tests/cases/antenna_gds``)
 
 The outline part of R6 is covered by the outlines derived in
 :doc:`floorplan` from the frozen RTL (runs 007 and 008). R4 needs flat
@@ -826,3 +844,28 @@ at 80 and 120 ns. It checks every answer at the ports against a model of
 * Gate delays are not modelled, so the bench checks the end of the reset
   against 9 ``clk`` and 2 ``pclk`` cycles, one ``clk`` cycle inside the
   specification's figure.
+
+Antennas at block edges
+-----------------------
+
+The kit's antenna deck counts a net as protected once any diode is on it,
+whatever metal joins the diode. We run a copy of it in which a layer's
+metal counts until a diode, or a driver's diffusion, joins the gate's net
+through that layer or a lower one, on each level's GDS with the SRAMs and
+the partitions merged in. It found R27 in run 032. ``check_antennas``
+reads the SRAMs' gate areas from their LEF, but not the SRAMs' own wire
+to the gate, which takes up to 41% of the limit (``ANTENNAMAXAREACAR``
+of 82.4 on the 512x32 macro's address pins in the kit's LEF), and the
+partition's abstract carried no antenna values at all.
+
+The fix protects each pin where it meets the block rather than waiting
+for a report, because a rerouted net moves the faults to other nets. A
+diode goes in only where no diode or driver of the net stands within
+25 um of the pin, so the short wire between them lies on the lowest
+metals. At the top the abstract's gate area of 0.06 um2 (below the
+smallest input gate of the cell library, 0.0975 um2) lets
+``check_antennas`` and the top's sign-off count the partition's inputs,
+and it leaves out the partition's own diodes, so the top protects its
+wires by itself. The check has one allowance: a metal ratio up to 220
+against the limit of 200 stands, with a note.
+
