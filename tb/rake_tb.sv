@@ -1404,12 +1404,36 @@ module rake_tb;
     end
   endtask
 
+  function automatic bit part_word_mapped(int word);
+    if (word < 4 * USERS_PER_PART)
+      return 1'b1;
+    if (word >= WORD_F_CTRL && word < WORD_F_CTRL + FINGERS)
+      return 1'b1;
+    if (word >= WORD_F_STATUS && word < WORD_F_STATUS + FINGERS)
+      return 1'b1;
+    if (word >= WORD_PILOT && word < WORD_PILOT + SLOTS_PER_FRAME)
+      return 1'b1;
+    return word == WORD_P_INFO;
+  endfunction
+
   // Every word of the top, broadcast and partition spaces is read against the model while each RW field
   // holds a value of its own, so that a read that returns another word's field shows. Addresses 400 to
-  // 7FC decode to nothing and keep their spot checks in the run.
+  // 7FC decode to nothing and keep their spot checks in the run. Each unmapped partition word is first
+  // written with all ones while user 0 is enabled, so that such a write shows if it lands on a register
+  // or is refused.
   task automatic sweep_registers();
     bit [31:0] data;
     fill_registers(1'b0);
+
+    // Unmapped partition words, from 20 up in all partitions at once
+    reg_write(user_addr(0, WORD_U_CTRL), sweep_value(0, WORD_U_CTRL) | 32'h1);
+    for (int word = 4 * USERS_PER_PART; word < WORD_F_CTRL; word++)
+      reg_write_error(part_addr(0, word), 32'hFFFF_FFFF, 1'b0);
+    for (int word = WORD_F_CTRL; word < WORD_P_INFO; word++)
+      if (!part_word_mapped(word))
+        reg_write_error(broadcast_addr(word), 32'hFFFF_FFFF, 1'b0);
+
+    // Read back
     for (int word = 0; word < 1024; word++)
       if (word < 256 || word >= 512)
         reg_read(12'(4 * word), data);
