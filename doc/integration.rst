@@ -662,6 +662,12 @@ abstract models:
 * In DRC and LVS the SRAMs are the kit's black boxes, so their pins and
   the spacing to their metal are checked and their insides are not. Our
   gate-level runs use the kit's behavioural models.
+* Sign-off's ``antenna`` check reads the SRAMs' and the partitions'
+  antenna values from their LEF, which leave out the SRAMs' own wires and
+  which the partition's abstract gives as a gate area of 0.06 um2 on each
+  input. Our strict antenna check runs on the GDS with both merged in.
+  The top's own abstract carries no antenna values, so the wires that
+  reach its inputs must be protected where it is placed.
 * The SRAMs' fast view is characterised at -55 C and the cells' at -40 C,
   so hold at fast times the SRAM pins at a colder corner than the cells.
 * The top's sign-off times each partition by its Liberty model, written

@@ -91,5 +91,6 @@ check-antenna-gds-part:
 check-antenna-gds-top:
 	scripts/antenna_gds.sh $(CHECK_TOP_GDS) rake_top $(CHECKS)/antenna_top 4
 
+# make ci has no GDS, so there the routed case is left out.
 check-antenna-gds-cases:
-	tests/cases/antenna_gds/run.sh $(CHECKS)/antenna_gds_cases
+	tests/cases/antenna_gds/run.sh $(CHECKS)/antenna_gds_cases $(if $(wildcard $(CHECK_PART_GDS)),$(CHECK_PART_GDS) rake_part)

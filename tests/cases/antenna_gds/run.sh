@@ -1,8 +1,11 @@
 #!/usr/bin/env bash
 # The bare inverter must fail the strict antenna check, and the same inverter with its diode must pass.
+# Given a routed GDS and its top cell, the same GDS with its diodes taken out must fail too.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 build="${1:-build/cases/antenna_gds}"
+routed="${2:-}"
+routed_top="${3:-}"
 mkdir -p "$build"
 
 status=0
@@ -22,5 +25,21 @@ for variant in bare diode; do
     status=1
   fi
 done
-[ $status -eq 0 ] && echo "PASS antenna_gds cases: bare fails, diode passes"
+
+# ROUTED GDS WITHOUT DIODES
+if [ -n "$routed" ]; then
+  if ! "${PYTHON_EXE:-python3}" tests/cases/antenna_gds/strip_diodes.py "$routed" "$build/stripped.gds"; then
+    echo "FAIL antenna_gds case stripped: the diodes could not be taken out of $routed"
+    exit 1
+  fi
+  scripts/antenna_gds.sh "$build/stripped.gds" "$routed_top" "$build/stripped" 4 > "$build/stripped.log" 2>&1
+  result=$?
+  tail -1 "$build/stripped.log"
+  if [ $result -eq 0 ] || ! grep -q '^FAIL antenna: ' "$build/stripped.log"; then
+    echo "FAIL antenna_gds case stripped: $routed without its diodes was not failed on its antennas"
+    status=1
+  fi
+fi
+
+[ $status -eq 0 ] && echo "PASS antenna_gds cases: bare fails, diode passes${routed:+, $routed without diodes fails}"
 exit $status
