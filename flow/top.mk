@@ -79,7 +79,7 @@ $(TOP_BUILD)/4_cts.odb: flow/rake_top/cts.tcl $(TOP_BUILD)/3_place.odb $(TOP_COM
 
 top-route: $(TOP_BUILD)/5_4_patch.odb
 
-$(TOP_BUILD)/5_0_repair.odb: flow/rake_top/route_repair.tcl $(TOP_BUILD)/4_cts.odb $(TOP_COMMON)
+$(TOP_BUILD)/5_0_repair.odb: flow/rake_top/route_repair.tcl flow/rake_top/diodes.tcl $(TOP_BUILD)/4_cts.odb $(TOP_COMMON)
 	$(TOP_STAGE)
 
 $(TOP_BUILD)/5_1_grt.odb: flow/rake_top/global_route.tcl $(TOP_BUILD)/5_0_repair.odb $(TOP_COMMON)
@@ -95,10 +95,10 @@ $(TOP_BUILD)/5_3_antennas.odb: flow/rake_top/antennas.tcl $(TOP_BUILD)/5_2_route
 # The partition's GDS is merged in as a macro.
 top-final: $(TOP_BUILD)/6_final.gds
 
-$(TOP_BUILD)/5_4_patch.odb: flow/rake_top/patch.tcl flow/rake_top/extract.tcl $(TOP_BUILD)/5_3_antennas.odb $(TOP_COMMON)
+$(TOP_BUILD)/5_4_patch.odb: flow/rake_top/patch.tcl flow/rake_top/diodes.tcl flow/rake_top/extract.tcl $(TOP_BUILD)/5_3_antennas.odb $(TOP_COMMON)
 	$(TOP_STAGE)
 
-$(TOP_BUILD)/5_5_eco.odb: flow/rake_top/eco.tcl flow/rake_top/extract_eco.tcl $(TOP_BUILD)/5_4_patch.odb $(TOP_COMMON)
+$(TOP_BUILD)/5_5_eco.odb: flow/rake_top/eco.tcl flow/rake_top/diodes.tcl flow/rake_top/extract_eco.tcl $(TOP_BUILD)/5_4_patch.odb $(TOP_COMMON)
 	$(TOP_STAGE)
 
 $(TOP_BUILD)/6_final.odb: flow/rake_top/final.tcl $(TOP_BUILD)/5_5_eco.odb $(TOP_COMMON)

@@ -1,4 +1,5 @@
 source $::env(RAKE_ROOT)/flow/rake_top/load.tcl
+source $::env(RAKE_ROOT)/flow/rake_top/diodes.tcl
 
 # ECO ON THE PATCHED TOP
 # The patch leaves a few pins that sign-off or flat timing still flags. On run 028's top: one
@@ -191,7 +192,7 @@ proc antenna_buffers {pins prefix} {
   }
 }
 antenna_buffers $antenna_pins eco_antenna
-add_pin_diodes [block_edge_pins 1] eco_diode
+add_band_diodes [block_edge_pins 1] eco_diode
 puts "eco: [dict size $resize] cells resized, [llength $delays] delay cells, [llength $antenna_pins] antenna buffers"
 
 # PLACEMENT
@@ -256,7 +257,7 @@ for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
     }
   }
   antenna_buffers $pins eco_antenna_round${round}
-  add_pin_diodes [block_edge_pins 1] eco_diode_round$round
+  add_band_diodes [block_edge_pins 1] eco_diode_round$round
   join_bands
   detailed_placement
   set new_nets [dict create]

@@ -1,4 +1,5 @@
 source $::env(RAKE_ROOT)/flow/rake_top/load.tcl
+source $::env(RAKE_ROOT)/flow/rake_top/diodes.tcl
 
 # PATCH ON THE ROUTED TOP
 # Detailed routing leaves a few shorts on TopMetal1 over the partitions, antenna violations, and
@@ -227,7 +228,7 @@ puts "patch: [llength $diodes] antenna diodes"
 # A buffer that the repairs above added can make an upright crossing, which goes round as in the
 # route repair stage. Its nets are routed again below with the others on changed cells.
 detour_crossings $repeater_buffer
-add_pin_diodes [block_edge_pins 1] patch_diode
+add_band_diodes [block_edge_pins 1] patch_diode
 
 # PLACEMENT
 set changed {}

@@ -1,4 +1,5 @@
 source $::env(RAKE_ROOT)/flow/rake_top/load.tcl
+source $::env(RAKE_ROOT)/flow/rake_top/diodes.tcl
 
 set ::clock_tree_built 1
 open_stage build/flow/rake_top/4_cts.odb flow/sdc/rake_top.sdc
@@ -9,7 +10,7 @@ set_routing_layers -signal [join $signal_layers -]
 # The partitions' abstract carries no antenna values, so a wire across their edge can break the
 # rule while check_antennas passes. A diode goes beside each partition input and beside each top
 # gate that a partition drives, and again after repair for the pins that its buffers moved.
-add_pin_diodes [block_edge_pins 1] partition_antenna
+add_band_diodes [block_edge_pins 1] partition_antenna
 join_bands
 detour_crossings $repeater_buffer
 global_connect
@@ -38,7 +39,7 @@ if {[detour_crossings $repeater_buffer]} {
   estimate_parasitics -placement
   repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -setup_margin $setup_margin
 }
-if {[add_pin_diodes [block_edge_pins 1] repair_antenna]} {
+if {[add_band_diodes [block_edge_pins 1] repair_antenna]} {
   join_bands
 }
 detailed_placement

@@ -1,0 +1,16 @@
+# DIODES IN BANDS
+# join_bands puts a cell without a group in its driver's band, and so took the diodes of
+# u_part2/scan_in[0] to [3] 1.16 mm from their pins, to the channel lane of the steer buffers that
+# drive them (run 033's route repair). Each new diode without a group goes to the band nearest its
+# own pin instead.
+proc add_band_diodes {pins prefix} {
+  set block [ord::get_db_block]
+  set added [add_pin_diodes $pins $prefix]
+  for {set index 0} {$index < $added} {incr index} {
+    set diode [$block findInst ${prefix}_$index]
+    if {[$diode getGroup] eq "NULL"} {
+      place_in_band $diode [$block getRegions]
+    }
+  }
+  return $added
+}
