@@ -101,7 +101,7 @@ $(TOP_BUILD)/5_4_patch.odb: flow/rake_top/patch.tcl flow/rake_top/diodes.tcl flo
 $(TOP_BUILD)/5_5_eco.odb: flow/rake_top/eco.tcl flow/rake_top/diodes.tcl flow/rake_top/extract_eco.tcl $(TOP_BUILD)/5_4_patch.odb $(TOP_COMMON)
 	$(TOP_STAGE)
 
-$(TOP_BUILD)/6_final.odb: flow/rake_top/final.tcl $(TOP_BUILD)/5_5_eco.odb $(TOP_COMMON)
+$(TOP_BUILD)/6_final.odb: flow/rake_top/final.tcl flow/rake_top/diodes.tcl $(TOP_BUILD)/5_5_eco.odb $(TOP_COMMON)
 	$(TOP_STAGE)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(PART_BUILD)/6_final.gds

@@ -2,7 +2,10 @@
 # join_bands puts a cell without a group in its driver's band, and so took the diodes of
 # u_part2/scan_in[0] to [3] 1.16 mm from their pins, to the channel lane of the steer buffers that
 # drive them (run 033's route repair). Each new diode without a group goes to the band nearest its
-# own pin instead.
+# own pin instead. The bands' rows stand about 30 um from the partitions' edges, so a diode there
+# counts from within 50 um.
+set diode_reach 50.0
+
 proc add_band_diodes {pins prefix} {
   set block [ord::get_db_block]
   set added [add_pin_diodes $pins $prefix]

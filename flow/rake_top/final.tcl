@@ -1,4 +1,5 @@
 source $::env(RAKE_ROOT)/flow/rake_top/load.tcl
+source $::env(RAKE_ROOT)/flow/rake_top/diodes.tcl
 
 set ::clock_tree_built 1
 open_stage build/flow/rake_top/5_5_eco.odb flow/sdc/rake_top.sdc
