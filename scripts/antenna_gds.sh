@@ -2,9 +2,10 @@
 # Usage: scripts/antenna_gds.sh GDS TOPCELL FOLDER [THREADS]
 set -uo pipefail
 
-gds=$1
+# The deck opens its report relative to the GDS, so every path is made absolute.
+gds=$(realpath -m "$1")
 top=$2
-folder=$3
+folder=$(realpath -m "$3")
 threads=${4:-4}
 decks="${PDK_ROOT:?PDK_ROOT must point at the installed kits}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
 mkdir -p "$folder"
@@ -40,7 +41,8 @@ klayout -b -r "$deck" -rd input="$gds" -rd topcell="$top" -rd report="$report" -
   > "$folder/antenna.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
-if [ $status -ne 0 ] || [ ! -s "$report" ]; then
+# KLayout can end with exit 0 after an error in the deck.
+if [ $status -ne 0 ] || [ ! -s "$report" ] || grep -q '^ERROR' "$folder/antenna.log"; then
   echo "FAIL run: klayout exit $status, see $folder/antenna.log"
   exit 1
 fi
