@@ -1,9 +1,8 @@
 # DIODES IN BANDS
-# join_bands puts a cell without a group in its driver's band, and so took the diodes of
-# u_part2/scan_in[0] to [3] 1.16 mm from their pins, to the channel lane of the steer buffers that
-# drive them (run 033's route repair). Each new diode without a group goes to the band nearest its
-# own pin instead. The bands' rows stand about 30 um from the partitions' edges, so a diode there
-# counts from within 50 um.
+# join_bands would put a cell without a group in its driver's band, which for a steered net is a
+# channel lane up to a millimetre from the pin. Each new diode without a group goes to the band
+# nearest its own pin instead. The bands' rows stand about 30 um from the partitions' edges, so a
+# diode there counts from within 50 um.
 set diode_reach 50.0
 
 proc add_band_diodes {pins prefix} {
