@@ -404,8 +404,10 @@ until a run covers it. Bench runs are named by their ``+test=`` argument.
        stage that adds cells after routing begins adds the missing ones.
        The partition's abstract gives each input a gate area of
        0.06 um2.
-     - own check ``antenna_gds`` on both levels' GDS (a stricter copy of
-       the kit's antenna deck) and its case (``tests/cases/antenna_gds``)
+     - own check ``antenna_gds`` on both levels' GDS of run 033 (a
+       stricter copy of the kit's antenna deck), which fails on run 033's
+       partition without its diodes, and its case
+       (``tests/cases/antenna_gds``)
 
 The outline part of R6 is covered by the outlines derived in
 :doc:`floorplan` from the frozen RTL (runs 007 and 008). R4 needs flat

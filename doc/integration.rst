@@ -11,13 +11,13 @@ pair, ``VDD`` and ``VSS``. Ports and registers are specified in
 :doc:`floorplan`.
 
 Each figure below names the run that produced it (records in
-``runs/``). The current state is run 032, which rebuilt the top after its
-RTL change for short ``rst_n`` pulses at the APB port (commit
-``ff773d1``) and kept run 031's partition, which equals run 028's.
+``runs/``). The current state is run 033, which built both levels again
+with antenna diodes where wires meet the SRAMs and the partitions (design
+review R27).
 Each level has a SIGNOFF PASS from its own whole run, and every own check
 passes on them. The README gives the verdicts. Figures from runs 018 to
 023 are of earlier states. Pins and outline did not change since run 018
-(the pin orders written from run 032 are the same), and the scan chains
+(the pin orders written from run 033 are the same), and the scan chains
 gained the four synchroniser flops of commit ``f23850f`` and the flags and
 count of commit ``ff773d1``. A figure that
 misses its limit or has not been measured on this state is marked open.
@@ -259,44 +259,44 @@ partitions, both measured from the ``clk`` pin by the project's flat timing chec
      - state
    * - insertion over the partitions' registers, slow
      - 5.1 ns
-     - 4.286 ns
-     - 032
+     - 4.432 ns
+     - 033
      - met
    * - skew over the partitions' registers, slow
      - 0.7 ns
-     - 0.498 ns (25,360 registers, arrivals 3.544 to 4.042 ns)
-     - 032
+     - 0.681 ns (25,360 registers, arrivals 3.502 to 4.183 ns)
+     - 033
      - met
    * - insertion and skew, fast
      - 5.1 ns, 0.7 ns
-     - 1.994 ns and 0.264 ns
-     - 032
+     - 2.031 ns and 0.316 ns
+     - 033
      - met
    * - insertion and skew at the top's clock stage, slow (placement
        estimates)
      - 5.1 ns, 0.7 ns
-     - 4.112 ns and 0.507 ns
-     - 032
+     - 4.259 ns and 0.683 ns
+     - 033
      - estimate
    * - top registers against the partitions' mean arrival at the clock
        stage
      - none
-     - -0.192 to +0.153 ns at slow, -0.103 to +0.087 ns at fast
-     - 032
+     - -0.129 to +0.114 ns at slow, -0.065 to +0.077 ns at fast
+     - 033
      - estimate
    * - register clock pins of one partition behind its ``clk`` pin, slow
        (views)
      - none
-     - 2.299 to 2.805 ns, mean 2.527 ns
-     - 032
+     - 2.270 to 2.952 ns, mean 2.541 ns
+     - 033
      - final partition
    * - top port flops of one interface against their mean, slow
      - 0.3 ns
-     - every group, the widest 0.232 ns
-     - 032
+     - every group, the widest 0.266 ns
+     - 033
      - met
 
-These are the figures of run 032's routed state, read by flat timing with
+These are the figures of run 033's routed state, read by flat timing with
 the kit's Liberty revision 0.1.4. The tree's estimates at the clock stage
 are from ``build/flow/rake_top/4_cts.rpt`` of the same run.
 
@@ -501,25 +501,25 @@ location after global placement.
      - clk
      - chain ``i`` of ``u_part0``, ``u_part1``, ``u_part2`` and
        ``u_part3``, in that order
-     - 6,340 flops each (4 x 1,585, run 032)
+     - 6,340 flops each (4 x 1,585, run 033)
    * - 4
      - ``scan_in[4]`` to ``scan_out[4]``
      - clk
      - the top's flops on ``clk``, once round the bands
-     - 6,969 flops (run 032)
+     - 6,969 flops (run 033)
    * - 5
      - ``scan_in[5]`` to ``scan_out[5]``
      - pclk
      - the APB side's flops
-     - 87 flops (run 032)
+     - 87 flops (run 033)
 
-Run 032 traced 32,416 flops on the six chains of the routed netlists, none
+Run 033 traced 32,416 flops on the six chains of the routed netlists, none
 without scan (``make check-scan-top``). Run 012 had 32,167; the registers
 added to the top after the freeze make the difference.
 
 Shifting needs ``scan_en`` and ``test_mode`` at 1, ``rst_n`` and
 ``presetn`` at 1, and both clocks at 25 MHz. At 40 ns the longest chain of
-run 032 (6,969 flops) takes 278.76 us to load.
+run 033 (6,969 flops) takes 278.76 us to load.
 
 .. list-table:: Scan shift results (``make check-scan-part``, ``check-scan-top``)
    :header-rows: 1
@@ -529,14 +529,14 @@ run 032 (6,969 flops) takes 278.76 us to load.
      - result
      - run
      - state
-   * - routed partition of run 031
+   * - routed partition of run 033
      - 4 chains, each pattern back after exactly 1,585 cycles
-     - 032
+     - 033
      - met
-   * - routed top of run 032 with that partition
+   * - routed top of run 033 with that partition
      - 6 chains, each pattern back after exactly its length (6,340 four
        times, 6,969 and 87 cycles), 7,017 bits checked a chain
-     - 032
+     - 033
      - met
 
 Note that only ``func`` and ``shift`` are constrained. Capture with
@@ -579,14 +579,13 @@ The millivolt figures are the shares of 1.20 V.
    * - rake_part
      - 2.0%
      - 24 mV
-     - pass: 0.076% on ``VDD``, 0.078% (0.94 mV) on ``VSS``
-     - 032
+     - pass: 0.075% on ``VDD``, 0.077% (0.93 mV) on ``VSS``
+     - 033
    * - rake_top
      - 1.0%
      - 12 mV
-     - pass: 0.077% on ``VDD``, 0.144% (1.7 mV) on ``VSS``, with the
-       partition of run 031
-     - 032
+     - pass: 0.077% on ``VDD``, 0.126% (1.5 mV) on ``VSS``
+     - 033
    * - block
      - 3.0%
      - 36 mV
@@ -603,8 +602,8 @@ block's budget.
    ============== ========== ================= =====
    level          power      current at 1.20 V run
    ============== ========== ================= =====
-   one partition  24.01 mW   20.0 mA           032
-   whole block    106.38 mW  88.7 mA           032
+   one partition  24.07 mW   20.1 mA           033
+   whole block    106.57 mW  88.8 mA           033
    ============== ========== ================= =====
 
 The currents are power over 1.20 V. Both powers are estimates, because the
@@ -625,10 +624,10 @@ that lists each file:
 * SDC for ``func`` and ``shift``.
 
 The same is written for ``rake_part``, and the sky130 netlists and their
-cell table come with them. In run 032 (``make signoff``, on the final
+cell table come with them. In run 033 (``make signoff``, on the final
 databases of both levels) the target wrote 27 files and read them back: the LEF and Liberty files load in OpenROAD and
 OpenSTA, the GDS files stream in KLayout, and the IHP and sky130 netlists
-link. The manifest names commit ``ed5594c`` with ``-dirty``, because
+link. The manifest names commit ``43fd4b8`` with ``-dirty``, because
 ``runs/signoff.csv`` had just been rewritten by the sign-off runs. Every timing
 view of this state, and every one that the top's flow read, was written
 with the kit's Liberty revision 0.1.4.
@@ -674,8 +673,8 @@ abstract models:
   from the partition's extraction, one corner a session. Paths inside
   the partitions are not in the top's slack, and only our flat timing
   across both netlists and their SPEF files times the whole.
-* The top of run 032 was placed, clocked and routed with the views of
-  the final partition of run 031, the views that its sign-off read too.
+* The top of run 033 was placed, clocked and routed with the views of
+  the final partition of run 033, the views that its sign-off read too.
 * Power and IR drop are computed at the typical corner and are estimates,
   as above.
 * The sky130 reference synthesis uses an SRAM with a typical view only
@@ -688,10 +687,11 @@ Open items
 No figure of the current state misses its limit, and ``signoff/pending``
 is empty. What is open:
 
-* Run 032 rebuilt the top with ``make top-final`` and then ran ``make
-  signoff`` in run 031's build folder, rather than one ``make signoff``
-  on a clean checkout (README).
-* Flat hold at fast leaves +0.053 ns and flat setup at slow +0.089 ns
-  (run 032), the least margins of the state.
+* Run 033 built both levels from an empty build folder, but in five make
+  steps, with the top built again from its route repair after a change
+  of its flow, rather than in one ``make signoff`` (README).
+* The clock skew over the four partitions leaves 0.019 ns (0.681 ns
+  against 0.7 at slow), flat hold at fast +0.052 ns and flat setup at
+  slow +0.294 ns (run 033), the least margins of the state.
 * The top's ``drc`` runs the kit's main rules, not its extra ones (run
   022).

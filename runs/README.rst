@@ -81,8 +81,14 @@ record says otherwise. Clocks are ideal until the clock tree is built.
                                 (PASS)
    032   rake_top     c44289c   GDS, sign-off      +0.205   0.000    +0.064  0         0     skew 0.498 ns
                                 (PASS)
+   033   rake_part    7c7ca0f   GDS, sign-off      +0.621   0.000    +0.079  0         0     0.620 utilisation
+                                (PASS)
+   033   rake_top     43fd4b8   GDS, sign-off      +0.409   0.000    +0.084  0         0     skew 0.681 ns
+                                (PASS)
    ===== ============ ========= ================== ======== ======== ======= ========= ===== ==================
 
+Run 033: sign-off's figures, with the skew from flat timing; the top's
+overflow is 0 after detailed routing (120 on TopMetal1 at global routing).
 Run 031: sign-off's figures, with the skew from flat timing.
 Run 030: the partition's figures are sign-off's; the top's sign-off had
 not ended (record 030).
@@ -140,3 +146,4 @@ violations; sign-off's drc passed on the top's GDS of both runs (record
 * :doc:`030_clean_chain`
 * :doc:`031_reset_crossings`
 * :doc:`032_reset_pulse`
+* :doc:`033_block_antennas`
