@@ -189,7 +189,7 @@ corner (1.32 V, -40 C) for hold, 5% OCV, 0.30 ns setup uncertainty.
   ECO repair what routing moved (records 024, 025, 028). A chain from a
   clean checkout took about seven hours on the earlier machine and about
   three on this one (run 031).
-- CI time: 1,180 s on a clean checkout of commit `2d78958` beside the top's release run and the TPC comparison; 1,282 s on a clean checkout of commit `ed5594c` on this machine, beside both levels' sign-off runs and checks (aim 1,200 s); 1,161 s on commit `72c19ae` beside both release runs; 1,407 s on commit `17a0363` on the earlier machine. Nearly all of it
+- CI time: 1,233 s on a clean checkout of commit `26b5899` with no other run beside it, 1,180 s on commit `2d78958` beside the top's release run and the TPC comparison; 1,282 s on a clean checkout of commit `ed5594c` on this machine, beside both levels' sign-off runs and checks (aim 1,200 s); 1,161 s on commit `72c19ae` beside both release runs; 1,407 s on commit `17a0363` on the earlier machine. Nearly all of it
   is sign-off's `mutants` at both levels, whose bench runs set its
   length; see bench time above.
 
@@ -243,8 +243,9 @@ fail), `signoff run --early` at both levels, the reset crossing bench
 with its case on the RTL before R25's fix and the reset pulse bench with
 its case on the RTL before R26's fix, each case of which must fail, and
 the strict antenna check on a small inverter case with and without a
-diode. It took 20 minutes (1,180 s) on a clean checkout of commit
-`2d78958` with an empty HOME beside the top's release run and the TPC
+diode. It took 21 minutes (1,233 s) on a clean checkout of commit
+`26b5899` with an empty HOME and no other run beside it, 20 minutes
+(1,180 s) on commit `2d78958` beside the top's release run and the TPC
 comparison, 21 minutes (1,282 s) on a clean checkout of commit `ed5594c` beside
 both levels' sign-off runs and own checks (load about 23 on 15 cores),
 19 minutes (1,161 s) on commit `72c19ae` beside both levels' release
